@@ -1,0 +1,215 @@
+Tarsier-TSI design review
+=========================
+
+The plan was reviewed against the customer's requirements before design
+work, by readers who had no part in it and who worked concrete cases through
+it. The specification was reviewed the same way once it was written, and a
+second set of cases came from reading the plan against the requirements.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are runs of the
+top-level testbench (``+test=NAME``); flow and sign-off runs are named as in
+``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 50% ref25 already has 426.667 ps phases, under the 427 ps limit, and the OR cell's unequal rise and fall delays shift them further.
+     - high
+     - The limit is read in a zero-delay simulation of the final netlist at 1 ps resolution with ref25 drawn at 427/427 ps and ref10 at 800/800 ps, at the switch output and at a register clock pin; an SDF run reports the duty-cycle distortion beside it.
+     - rate-switch netlist simulation (planned with the routed netlist)
+   * - R2
+     - Going to 25G, an enable that is only held off after its synchronizer can rise mid-way through the last 10G pulse and leave a 153 ps low phase.
+     - high
+     - The other branch's enable enters each branch's request ahead of its own two-flop synchronizer, so each enable changes on its own clock and one period after the other branch's last pulse.
+     - ``rate_switch``; rate-switch netlist simulation over many phase offsets
+   * - R3
+     - A core reset alone in a 10G deployment returned the rate select to 25G and moved the MAC's clock under traffic.
+     - high
+     - The static input ``rate_strap`` gives the reset value, and during a core reset the switch requests the strap's branch through its normal sequence.
+     - ``resets`` (core reset alone with ``rate_strap`` 1)
+   * - R4
+     - A read that meets a write is retried, pushes the trailer word of frame A into the cycle of frame B's first line, and B's line is lost; two line writes can also come in consecutive cycles.
+     - high
+     - Each frame buffer queues up to four read commands and performs them in order in cycles without a write; lines return in order with a valid bit into a per-port holding buffer, and the aligner takes them in frame order with bubbles.
+     - ``collisions``; ``workload``
+   * - R5
+     - Credits counted per read let ten egress words arrive for eight credits with ready low.
+     - medium
+     - Credits are counted in egress words, one a read and one more at the frame's last read.
+     - ``backpressure``
+   * - R6
+     - A step of -100 ns at 40 ns wrapped the 30-bit field and the range select jumped 1.07 s forward.
+     - medium
+     - A third candidate, the sum plus 10^9 with seconds less one; steps of 10^9 ns or more are refused with ERROR.
+     - ``time``
+   * - R7
+     - At 10G a 1PPS capture lags its edge by 1.6 to 3.2 ns through the synchronizer.
+     - medium
+     - The synchronizer's mean latency is subtracted from a capture and added to a load, leaving at most half a core period.
+     - ``time`` (1PPS at random phases at both rates)
+   * - R8
+     - A 1PPS or load edge inside a rate-switch gap is seen 2.3 to 3.9 ns late, which no constant corrects.
+     - medium
+     - Such a capture is marked invalid and such a load is ignored, reported and left armed.
+     - ``rate_switch``
+   * - R9
+     - The gap correction leaves up to half a new period each switch, and errors add over repeated switches.
+     - medium
+     - The correction is 2.5 increments of the new rate, the mean gap, and the error is stated per switch (0.8 ns into 10G, 0.43 ns into 25G).
+     - ``rate_switch``, figure ``switch_time_error_ps``
+   * - R10
+     - The switch flops and the reset synchronizers run on the references or need an asynchronous clear, so not every flop can be a scan flop.
+     - medium
+     - They are listed as non-scan in the specification (Test) and left out of the chains and their balance.
+     - scan shift simulation; chain-length check (planned with the stitched netlist)
+   * - R11
+     - The first band widths left 1.1 um of a 174 um core for the SRAM halos.
+     - medium
+     - The band widths are derived from the core width after the SRAM row of 115 um with its channels and halos.
+     - floorplan check in CI; first placement
+   * - R12
+     - The port budgets omitted 21 ps of clock OCV and 34 ps of setup.
+     - medium
+     - Budgets restated (252, 218 and 431 ps), with port registers balanced to within 10 ps of the mean latency.
+     - sign-off timing and clocks checks
+   * - R13
+     - The descriptor entry was 200 cells in one place and 270 in another, which gives depths of 6 or 9.
+     - medium
+     - One figure, about 200 cells an entry; the depth is set from the first synthesis.
+     - first-synthesis run record
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Taking one or two extra credits by length loses one credit on every frame with L mod 16 from 1 to 4 (L = 65: 7 credits taken, 6 words leave), and the merge hangs after about 16 such frames.
+     - high
+     - Exactly one extra credit at the last read for every length, and an assertion in the merge that all credits are back when it is idle.
+     - ``backpressure`` (every L mod 16, 40 frames a port)
+   * - C2
+     - With reads to port 0 delayed by its writes and port 1's lines arriving at once, more lines than a two-line holding buffer can take arrive while the aligner waits, and the corrupted frame gets a good FCS.
+     - high
+     - Holding credits: four a port, taken by each read and returned when the aligner takes the line, so no command queue or holding buffer can overflow.
+     - ``collisions`` (byte compare of every frame)
+   * - C3
+     - ``hresetn`` alone during an access cleared the address and data while the core side sampled them, and a stale acknowledge could complete the next access.
+     - high
+     - The bridge's address and data flops have no reset, the slave starts no request until the old acknowledge is low, the core takes only a rising request after its own reset, and both resets have a stated minimum length.
+     - ``resets`` (``hresetn`` in each cycle of a transfer)
+   * - C4
+     - A 1PPS capture read in several words can mix two captures (99 s and 4 ns), and a load value can be half written at its strobe.
+     - medium
+     - Reading ``PPS_STATUS`` or ``TIME_SEC_LO`` copies the whole value into a shadow, and a load is armed only by its last word, ``LOAD_NS``.
+     - ``time`` (1PPS edge between the reads of one capture)
+   * - C5
+     - The moment at which the next frame is chosen was open, so a frame chosen early could go ahead of a later-committed frame with an earlier stamp.
+     - medium
+     - The choice is taken at the current frame's last read, from the heads as they stood two cycles earlier; the interface manual gives the bound that the testbench checks.
+     - ``order``
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With 7 of 8 entries committed, frame A is accepted at its ``sop`` and frame B's ``sop`` comes before A commits, so B is also accepted and needs a ninth entry at its commit.
+     - high
+     - An entry is reserved at an accepted frame's ``sop`` and released at once if the frame is dropped later.
+     - ``drops`` (full queue with frames back to back)
+   * - S2
+     - A two-stage synchronizer on the release of ``hresetn`` kept the slave in reset, with ``hreadyout`` high, while the master's first address phase was sampled, so the first write was lost.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk``, as AMBA requires, and is a timed synchronous reset of the slave.
+     - ``resets`` (access in the first cycle after ``hresetn``)
+   * - S3
+     - A core reset in the middle of a switch to 10G turned the select back while the 10G first stage held its request, both enables were high together, and a 40 ps low phase followed.
+     - medium
+     - A branch's request waits for both synchronizer stages of the other branch to be low.
+     - ``resets`` (core reset in a switch); rate-switch netlist simulation
+   * - S4
+     - A step of +999,999,999 ns at 999,999,999 ns leaves no candidate of the three in range.
+     - medium
+     - Steps are limited to 999,999,000 ns in magnitude, which leaves room for 2.5 increments of at most 256 ns.
+     - ``time`` (largest accepted step and the first refused one)
+   * - S5
+     - After a negative step, a port's later frame has an earlier stamp than its own older frame, which must still go first, so the order rule contradicted commit order.
+     - medium
+     - The rule is stated for the oldest unsent frame of each port, and a port's frames keep commit order.
+     - ``order``
+   * - S6
+     - Two synchronizer stages and one distribution stage put the first counted cycle after the third edge, against the fourth in the interface manual.
+     - medium
+     - Two distribution stages, stated in the specification (Resets).
+     - every run (stamps are checked exactly)
+   * - S7
+     - ``aggM_valid`` stayed high for up to two core cycles after ``core_rst_n`` fell, and a frame cut so had no ``eop``.
+     - medium
+     - All four reset stages have an asynchronous clear, so every register resets at the first edge; the one word that can still move and the cut frame are specified.
+     - ``resets``
+   * - S8
+     - An access acknowledged just before a core reset, and one just after its end, had outcomes that depend on the phase of ``hclk``.
+     - medium
+     - Both windows are stated in ``hclk`` edges, with the outcome free inside them.
+     - ``resets``
+   * - S9
+     - A ``STEP`` or ``OFFSET`` write reaches the core 14 to 19 core cycles before its AHB completion, so its effect on stamps had no defined window.
+     - medium
+     - Old value before the write's address phase, new value from 8 core cycles after completion, either in between.
+     - ``time``
+   * - S10
+     - Whether a frame meeting a full buffer or queue just after ``aggM_ready`` rises is stored depends on internal cycles that the ports do not show.
+     - medium
+     - The state is exact once no read has been issued for 32 cycles, and free within 32 cycles of a change of ready.
+     - ``drops``
+   * - S11
+     - Outcomes were missing for a ``LOAD_NS`` write meeting a load edge, a W1C meeting its event, a selection meeting a ``sop`` check, and a ``UNIT`` write with frames in flight.
+     - medium
+     - A row for each in the interface manual (Requests that meet).
+     - ``time``; ``registers``
+   * - S12
+     - A frame dropped for a full queue and then cut by a ``sop`` could be counted twice.
+     - low
+     - A frame is counted once, for its first reason.
+     - ``drops``
+   * - S13
+     - ``RATE_STATUS`` had no reset value.
+     - low
+     - Bit 0 follows ``rate_strap`` and bit 1 is 0.
+     - ``resets``; four-state simulation
+   * - S14
+     - In shift mode a chain from the small ``hclk`` tree into the core tree sees about 270 ps of skew with no lockup latch.
+     - low
+     - A lockup latch at every crossing between the two trees, in either direction.
+     - scan shift simulation; chain check
+   * - S15
+     - The SRAM crossing was said to use M5 and above, but M5 and M7 run north-south in ASAP7.
+     - low
+     - East-west buses over the SRAMs use M6, whose capacity is derived in the specification (Floorplan); signal layers M2 to M7 lie within the required M1 to M7.
+     - floorplan check; global route

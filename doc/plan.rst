@@ -1,0 +1,378 @@
+Tarsier-TSI specification
+=========================
+
+Tarsier-TSI is the timestamp and trailer insertion unit of a trading
+visibility broker. It takes eight 32-bit ingress streams from the MAC
+cluster, stamps each frame at its first word, checks its FCS and stores it
+whole in a 4 KB SRAM of its port. Two merges each send the frames of four
+ports in stamp order on a 128-bit aggregation port, with a 16-byte trailer
+and a new FCS. A time counter, an AHB-Lite register block and a glitch-free
+switch between the 25G and 10G references complete the block. It is
+implemented flat on ASAP7 as the level ``tarsier_tsi`` at 1171.875 MHz
+(0.853333 ns) in 25G mode and 625 MHz in 10G mode. The ports, registers and
+every rule that verification needs are given in the Tarsier-TSI interface
+manual; this document gives the structure that implements them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Module
+     - Copies
+     - Function
+   * - ``tsi_ingress_port``
+     - 8
+     - port flops, stamp alignment and offset, CRC-32 check, packing of four words into a line, drop control
+   * - ``tsi_descriptor_queue``
+     - 8
+     - ``DESC_DEPTH`` descriptors (stamp, length, FCS status) in clock-gated flops
+   * - ``tsi_frame_buffer``
+     - 8
+     - the port's SRAM, line pointers, write priority, a read command queue and read capture
+   * - ``tsi_merge``
+     - 2
+     - stamp comparison, read sequencing with credits, holding buffers, aligner, CRC-32 of 128 bits, egress FIFO and output flops
+   * - ``tsi_time_counter``
+     - 1
+     - accumulate, step, load, 1PPS capture, rate-switch correction, time bus
+   * - ``tsi_ahb_slave``, ``tsi_register_bridge``, ``tsi_registers``
+     - 1 each
+     - AHB-Lite in ``hclk``, request and acknowledge to the core domain, register file and counters
+   * - ``tsi_clock_switch``
+     - 1
+     - glitch-free reference switch and rate status
+   * - ``tsi_sram_256x128``, ``tsi_clock_gate``, ``tsi_sync``, ``tsi_reset_sync``, ``tsi_clock_test_mux``
+     -
+     - wrappers of the SRAM, the ICG cell, the two-flop synchronizer, the reset synchronizer and the test clock mux
+
+Data path
+---------
+
+The ingress port flop at the west edge registers each word. The stamp of the
+frame is formed from the time bus, which is registered at the counter and
+once more in each half of the west band, with the ``sop`` flag delayed by the
+same number of cycles, so the stamp is C(k + 1) of the cycle k in which the
+``sop`` word was at the pins. The offset is added in a separate pipeline
+stage with nanosecond and second rollover.
+
+A CRC-32 of 32 bits a cycle runs over the frame, and the residue after the
+``eop`` word gives the FCS status. Four words are packed into a line of
+16 bytes and written to the frame buffer. A 64-byte frame takes four lines.
+Writes have priority at the SRAM, because the ingress cannot be stalled. At
+25G line rate a port writes one line in about six cycles, and two lines can
+fall in consecutive cycles at the end of a frame.
+
+At the frame's last line the descriptor is committed to the queue. The queue
+is a ring of ``DESC_DEPTH`` entries of 107 bits (48 seconds, 30 nanoseconds,
+16 fraction, 12 length and 1 FCS status); each entry is written through its
+own clock gate. An entry is freed when the merge selects its frame.
+
+The merge keeps the earliest of its four queue heads in a two-stage
+comparison tree (seconds, nanoseconds, fraction, lower port on a tie). The
+choice is taken when the current frame's last read is issued, so the next
+frame's first read follows in the next cycle with no idle cycle, and a frame
+that commits while a long frame streams still competes until that cut-off.
+
+Reads and credits
+~~~~~~~~~~~~~~~~~
+
+The merge issues at most one line read per cycle. Each read is a command to
+the chosen port's frame buffer, which holds up to four commands and performs
+the oldest in any cycle without a write. Lines come back in order on the
+port's own return bus into a four-line holding buffer in the merge. Two
+counts bound the reads:
+
+- Egress credits, in words of the 16-word egress FIFO. A read takes one
+  credit, and the frame's last read takes exactly one more for the word that
+  the trailer adds. A frame of L bytes has ceil(L / 16) reads and leaves as
+  ceil((L + 16) / 16) = ceil(L / 16) + 1 words, so every credit taken is
+  returned when its word leaves the FIFO, for every L mod 16.
+- Holding credits, four per port. A read takes one of its port's, and it is
+  returned when the aligner takes the line. A port's command queue and
+  holding buffer can therefore never hold more than four lines, whatever
+  the other ports and the aligner do.
+
+No read is issued without both credits, so a falling ``aggM_ready`` never
+has to stop the read pipeline. When the merge is idle, every egress credit
+and every holding credit is back, which an assertion in the merge checks.
+
+Aligner and egress
+~~~~~~~~~~~~~~~~~~
+
+The aligner takes lines in frame order from the holding buffer of the
+current frame's port, with a bubble where a line is late. It drops the
+original FCS, places the 16-byte trailer at byte (L - 4) mod 16 of its
+word, and runs a CRC-32 over 16 bytes a cycle in two pipeline stages. The
+new FCS is placed after the trailer. The egress FIFO and the output flops
+sit against the east edge, and ``aggM_ready`` drives only the output flops'
+load enable and the FIFO's read side.
+
+Latency
+~~~~~~~
+
+From the cycle in which the last ingress word of a 64-byte frame is at the
+pins to the cycle in which its first egress word is at the output flops, with
+no other traffic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - port flop, last CRC step and last line packed
+     - 1
+   * - line write
+     - 1
+   * - descriptor commit
+     - 1
+   * - queue head to merge
+     - 1
+   * - stamp comparison and grant
+     - 2
+   * - read command to the SRAM channel
+     - 1
+   * - SRAM access and capture
+     - 1
+   * - read data to the east band
+     - 1
+   * - aligner and CRC stages
+     - 2
+   * - egress FIFO bypass to the output flops
+     - 1
+   * - total
+     - 12, against the limit of 20
+
+Throughput
+~~~~~~~~~~
+
+At 25G line rate a port carries 25 Gb/s, which is 2.667 bytes a core cycle,
+with 32-bit words in two of every three cycles. A 64-byte frame with 20 bytes
+of preamble and gap then takes 31.5 cycles, and a merge needs
+4 x 5 / 31.5 = 0.635 egress words a cycle against 1.0. At 10G a port carries
+2 bytes a cycle of the 625 MHz clock, and the same load needs 0.476.
+
+Time counter
+------------
+
+The counter holds seconds (48 bits), nanoseconds (30) and fraction (32).
+Each cycle it adds the increment of the rate in use and any pending step.
+The sum, the sum less 10^9 with the seconds plus one, and the sum plus 10^9
+with the seconds less one are formed in parallel and one is chosen by range,
+so the loop is one adder and a multiplexer deep. A step is limited to a
+magnitude of at most 999,999,000 ns, which keeps the sum, with up to 2.5
+increments of at most 256 ns, within one second of the range.
+
+The first cycle after a rate-switch gap adds 2.5 increments of the new rate
+in place of one, which is the mean gap (Clocks). The 1PPS capture and the
+load are corrected for the synchronizer's mean latency, and an edge whose
+synchronizer spanned the gap is marked invalid or ignored.
+
+Register bridge
+---------------
+
+The AHB slave registers the address phase, takes ``hwdata`` in the data
+phase and raises a request level toward the core domain, with address,
+write flag and data held in flops that no reset clears. The core side
+synchronizes the request, performs the access and raises its acknowledge
+with the read data and error flag, which are synchronized back. The slave
+then drops the request and ends the transfer, and starts no new request
+until the synchronized acknowledge is low. The core side takes a request
+only on a rising edge of its synchronized copy after its own reset, so a
+request that was already high when a core reset ended is not served. A
+synchronized copy of the core's reset lets the slave answer ERROR while the
+core is in reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - SDC clock
+     - Pin
+     - Period
+     - Reaches
+   * - ``ref25``
+     - ``ref25_clk``
+     - 0.853333 ns
+     - the switch; the core in ``func25``
+   * - ``ref10``
+     - ``ref10_clk``
+     - 1.6 ns
+     - the switch; the core in ``func10``
+   * - ``hclk``
+     - ``hclk``
+     - 4.0 ns
+     - AHB slave and the bridge's ``hclk`` half
+   * - ``scan``
+     - ``scan_clk``
+     - 10.0 ns
+     - every scan flop in ``shift``
+
+The switch gates each reference with an ICG. The request of a branch, its
+rate selected and both synchronizer stages of the other branch low, passes a
+two-flop synchronizer in that branch's own domain, and its output is the ICG
+enable. An enable therefore changes only on its own clock, and rises at least
+one period after the other branch's last pulse has ended. Holding off on
+both stages, not only on the other enable, matters when the select turns
+back while the other branch's first stage has already taken its request (a
+core reset in the middle of a switch): that branch then passes at most one
+whole pulse, and this branch waits for it. The gated clocks are
+joined by an OR cell. A test mux after the switch selects ``scan_clk`` when
+``test_mode`` is high, and a second test mux does the same for ``hclk``. One
+tree serves the core clock in both functional modes.
+
+Switching from 25G to 10G, the last 25G edge comes two ref25 periods after
+the select changes, and the first 10G edge comes 2 to 3 ref10 periods after
+that, with the phase of the two references. The gap's mean is 2.5 periods of
+the new reference, and its spread is one period, so the correction leaves at
+most 0.8 ns going to 10G and 0.43 ns going to 25G. The enable of the branch
+in use is stable for a full period before the first new edge, and the
+counter reads it as the rate in use.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Case analysis
+     - Live clocks
+   * - ``func25``
+     - ``test_mode`` 0, ``scan_en`` 0, 10G branch off
+     - ref25 through the switch, ref10 to its synchronizers, hclk
+   * - ``func10``
+     - ``test_mode`` 0, ``scan_en`` 0, 25G branch off
+     - ref10 through the switch, ref25 to its synchronizers, hclk
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan
+
+The 427 ps limit on core clock phases is checked in a zero-delay simulation
+of the final netlist at 1 ps resolution, with ref25 drawn at 427 ps high and
+427 ps low and ref10 at 800 and 800 ps, at the switch output and at one
+register clock pin, over many phase offsets in both directions. An
+SDF-annotated run at the slow and fast corners reports the tree's duty-cycle
+distortion beside it.
+
+Resets
+------
+
+``core_rst_n`` asserts asynchronously and is released through a synchronizer
+in each of ref25, ref10 and the core clock. While it is asserted the switch
+requests the branch that ``rate_strap`` names. Registers take a synchronous reset from their
+domain's synchronizer, because the ASAP7 scan flops have no asynchronous
+reset. The core reset synchronizer has two more stages for distribution
+across the die, all four with an asynchronous clear, so every core register
+takes its reset at the first core edge after ``core_rst_n`` falls, and cycle 0
+follows the fourth edge after its release. ``hresetn`` is released
+synchronously to ``hclk`` by the AHB system and is used as a synchronous reset
+of the slave, so an access right after its release is not lost. In
+``test_mode`` the synchronized resets follow the pins. The minimum reset
+lengths and their effects are in the interface manual (Resets).
+
+The core reset must last 64 ns. At 10G this covers a switch gap of up to
+4.8 ns, the two synchronizer stages and the distribution stage, the slave's
+sight of the reset through its own synchronizer (12 ns), its ERROR response
+(8 ns) and the core's sight of the dropped request (4.8 ns). ``hresetn`` must
+last 8 ``hclk`` periods, which covers a core-side access of up to 10 core
+cycles and the return of its acknowledge through the synchronizer, which
+keeps sampling during the reset.
+
+Test
+----
+
+Every flop is a scan flop (SDFHx1) except the flops of the clock switch and
+of the reset synchronizers, which are clocked by the references or need an
+asynchronous clear that no ASAP7 scan flop has. They are left out of the
+chains and of the length balance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Instances
+     - Reason
+   * - ``u_clock_switch`` flops
+     - clocked by ref25 or ref10 ahead of the test mux
+   * - ``u_core_reset_sync`` and the switch's reset synchronizers
+     - asynchronous clear
+
+The 16 chains are stitched by placement after global placement and lie
+within 10% of each other in length. A DLLx1 lockup latch is placed wherever a
+chain passes between the core tree and the ``hclk`` tree, in either
+direction, because the two trees have different insertion delays in shift
+mode. Clock gates take
+``scan_en`` on SE. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is sized so that the standard cells after scan replacement and the
+eight SRAMs fill 52% of it, with height 1.4 times width. The SRAM
+(``fakeram_256x128``) is 16.72 by 84.0 um with every pin on its west face on
+M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - west band
+     - eight port slices in port order, port 0 at the north end, port flops against the west edge
+   * - north SRAM row, flush with the core's top edge
+     - SRAMs of ports 0 to 3 from west to east, R0
+   * - south SRAM row, flush with the core's bottom edge
+     - SRAMs of ports 4 to 7 in the same way
+   * - channel west of each SRAM, 10 um with its halo, and a 2 um halo on its east face
+     - the frame buffer's registers and the hold buffers of its inputs
+   * - central band
+     - time counter at its west end between ports 3 and 4, descriptor queues, register file and bridge, clock switch at the centre
+   * - east band
+     - merge 0 in the north half, merge 1 in the south half, egress FIFO and output flops against the east edge
+
+The SRAM row takes 4 x (10 + 16.72 + 2) = 115 um of the core width, and the
+rest is shared between the west and east bands. The sizes follow from the
+first synthesis and are derived again in the floorplan script. The SRAMs
+obstruct M1 to M4 only. In ASAP7 M5 and M7 run north-south and M6 east-west,
+so the buses that cross an SRAM to the east band use M6, which has 1,312
+tracks over the SRAM's 84 um against about 530 crossing signals. Signal
+routing is held to M2 to M7 within the requirement's M1 to M7, because M1
+carries the cell pins and rails. The grid has M1 and M2 rails and M5 and M6
+straps over the whole core, joined to the SRAMs' M4 supply pins, and M7
+straps as the block's supply pins.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget at the slow corner
+   * - aggregation output
+     - 555 ps outside, 252 ps inside for clock-to-output, buffer and wire
+   * - ``aggM_ready``
+     - 555 ps outside, 218 ps to the output flops' D pins through the load enable
+   * - ingress input
+     - 341 ps outside, 431 ps to the port flop's D pin
+   * - AHB
+     - 2.0 ns each way at 4 ns
+   * - SRAM read
+     - 218 ps access, 240 ps with the 10% derate of its typical-only view, captured in its channel
+   * - time counter loop
+     - one add and select in 853 ps
+   * - CRC-32 of 128 bits
+     - two stages of about four XOR levels each
+
+The figures count 5% OCV on a 420 ps clock path (21 ps), a setup
+uncertainty of 3% (25.6 ps) and an SDFHx1 setup of 34 ps. Port registers are
+placed against their edge and balanced to within 10 ps of the mean latency.
+Hold is checked at the fast corner with 10 ps of uncertainty. SLVT cells are
+held to 28% of instances or fewer.
