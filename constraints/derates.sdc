@@ -1,0 +1,6 @@
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the fakeram has a typical view only, so it takes twice the design's derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]

@@ -1,0 +1,33 @@
+set core_clock ref10
+
+source constraints/clocks.sdc
+
+# functional mode, with the test muxes on the reference and hclk and every clock gate enabled by its own logic
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the 25G branch of the clock switch is off, so ref25 reaches only its own synchronizers
+set_case_analysis 0 [get_pins u_clock_switch.u_gate25.u_cell/ENA]
+set_case_analysis 0 [get_pins u_clock_switch.u_gate25.u_cell/SE]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+source /opt/signoff/sdc.tcl
+
+source constraints/ingress.sdc
+source constraints/aggregation.sdc
+source constraints/ahb.sdc
+
+set async_clock $core_clock
+set async_bound [get_property [get_clocks $core_clock] period]
+set async_hclk hclk
+set async_hclk_bound [get_property [get_clocks hclk] period]
+source constraints/async.sdc
+source constraints/crossings.sdc
+
+# with scan_en low every scan flop takes D, so scan_in is never captured and scan_out carries nothing.
+# The delays give the timer the launch and capture that the cut removes.
+set_input_delay -clock $core_clock 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock $core_clock 0.0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

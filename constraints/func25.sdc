@@ -1,0 +1,40 @@
+set core_clock ref25
+
+source constraints/clocks.sdc
+
+# functional mode, with the test muxes on the reference and hclk and every clock gate enabled by its own logic
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the 10G branch of the clock switch is off, so ref10 reaches only its own synchronizers
+set_case_analysis 0 [get_pins u_clock_switch.u_gate10.u_cell/ENA]
+set_case_analysis 0 [get_pins u_clock_switch.u_gate10.u_cell/SE]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+source /opt/signoff/sdc.tcl
+
+source constraints/ingress.sdc
+source constraints/aggregation.sdc
+source constraints/ahb.sdc
+
+set async_clock $core_clock
+set async_bound [get_property [get_clocks $core_clock] period]
+set async_hclk hclk
+set async_hclk_bound [get_property [get_clocks hclk] period]
+source constraints/async.sdc
+source constraints/crossings.sdc
+
+# the rate status changes only while the core clock is stopped, and the 25G enable passes a two-flop
+# synchronizer after it, so two periods pass before the first core edge that reads it
+set_max_delay -ignore_clock_latency -from [get_cells u_clock_switch.u_sync10.q*] -to [get_clocks ref25] 1706.667
+
+# within the switch the same register feeds the 25G request, which keeps the one-period bound
+set_max_delay -ignore_clock_latency -from [get_cells u_clock_switch.u_sync10.q*] -to [get_cells u_clock_switch.u_sync25.*] 853.333
+
+# with scan_en low every scan flop takes D, so scan_in is never captured and scan_out carries nothing.
+# The delays give the timer the launch and capture that the cut removes.
+set_input_delay -clock $core_clock 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock $core_clock 0.0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,296 @@
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set synth_netlist $build_dir/results/asap7/tarsier_tsi/base/1_2_yosys.v
+set flow_sdc constraints/func25.sdc
+
+set vt_suffixes {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set primary_vt L
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# the platform's own list, and DFFHQx4, which has no scan twin
+set dont_use_cells [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}}]
+
+proc read_physical {} {
+  global platform_dir vt_suffixes
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_suffixes {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram_256x128.lef
+}
+
+# slow corner only, which is where the design is judged at placement
+proc read_libraries {} {
+  global platform_dir vt_suffixes vt_names
+  foreach vt $vt_suffixes {
+    set name [dict get $vt_names $vt]
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+proc open_stage {stage} {
+  global build_dir platform_dir
+  read_libraries
+  read_db $build_dir/$stage.odb
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}
+
+# any object that the constraints name and the netlist lacks stops the flow
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|no valid objects).*$} $log]
+  if {[llength $unmatched]} {
+    utl::error FLW 1 "$sdc names objects that the design lacks:\n[join $unmatched \n]"
+  }
+}
+
+# check_setup returns 1 when it finds nothing. Its multiple-clock check is left out, because it
+# ignores the case analysis that keeps the idle reference out of the core. The functional modes cut
+# the scan ports, which shift times, so scan_out and the scan inputs that scan_in or nothing drives
+# may stand among the unconstrained endpoints.
+proc check_constrained {} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
+  set log [utl::teeStringEnd]
+  if {$clean} {
+    return
+  }
+  set findings {}
+  set kind ""
+  foreach line [split $log \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> _ kind]} continue
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    if {[string match *endpoint* $kind] && [is_scan_port_end $name]} continue
+    lappend findings "$kind: $name"
+  }
+  if {[llength $findings]} {
+    utl::error FLW 2 "the constraints leave [llength $findings] objects untimed, such as\n[join [lrange $findings 0 9] \n]"
+  }
+}
+
+proc is_scan_port_end {name} {
+  if {[regexp {^scan_out\[\d+\]$} $name]} {
+    return 1
+  }
+  if {![regexp {/SI$} $name]} {
+    return 0
+  }
+  set pin [get_pins $name]
+  if {[$pin net] eq "NULL"} {
+    return 1
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {![string match {scan_in\[*} [get_full_name $start]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+# every DFFHQNx1 is a scan flop except those of the clock switch and of the reset synchronizers,
+# which run on the references or need an asynchronous clear
+proc is_scan_flop {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFFHQNx1|SDFHx1)_ASAP7_75t_} $master]} {
+    return 0
+  }
+  set name [plain_name $inst]
+  expr {![string match u_clock_switch.* $name] && ![string match *reset_sync* $name]}
+}
+
+proc scan_twin {master} {
+  regsub {^DFFHQNx1_} [$master getName] SDFHx1_ name
+  [ord::get_db] findMaster $name
+}
+
+# before legalization the grid is checked against fixed cells only, since cells between rows meet no rail
+proc check_supply_pins {{legal 1}} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend loose "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    utl::error FLW 3 "[llength $loose] supply pins are on no net, such as [lrange $loose 0 4]"
+  }
+  foreach net {VDD VSS} {
+    if {$legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}
+
+# macros inside the core, on the placement grid, clear of each other's halos
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [plain_name $inst]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed in place"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set near [$other getBBox]
+      set halo [$other getHalo]
+      set keep [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+      lassign $keep left bottom right top
+      if {[$box xMin] < [$near xMax] + $right && [$near xMin] - $left < [$box xMax] &&
+          [$box yMin] < [$near yMax] + $top && [$near yMin] - $bottom < [$box yMax]} {
+        lappend faults "$name overlaps [plain_name $other] or its halo"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 4 "illegal macros:\n[join $faults \n]"
+  }
+}
+
+# netlist tracing for the scan chains
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set iterm [$net getFirstOutput]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  regexp {^(DFF|SDF|DLL|DHL|ASYNC)} [[$inst getMaster] getName]
+}
+
+# the clock tree of a register, named by the test mux that feeds it, through clock gates and repeaters
+proc clock_tree {inst} {
+  global tree_of_net
+  set net [[$inst findITerm CLK] getNet]
+  set seen {}
+  while {1} {
+    if {$net eq "NULL"} {
+      return unclocked
+    }
+    set key [$net getName]
+    if {[info exists tree_of_net($key)]} {
+      break
+    }
+    lappend seen $key
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set tree_of_net($key) unclocked
+      break
+    }
+    if {[string match *dbBTerm* $driver]} {
+      set tree_of_net($key) "port [$driver getName]"
+      break
+    }
+    set source [$driver getInst]
+    set name [plain_name $source]
+    if {[string match u_core_test_mux.* $name]} {
+      set tree_of_net($key) core
+    } elseif {[string match u_hclk_test_mux.* $name]} {
+      set tree_of_net($key) hclk
+    } elseif {[string match ICG* [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    } elseif {[is_repeater $source]} {
+      set net [input_net $source]
+      continue
+    } else {
+      set tree_of_net($key) "cell $name"
+    }
+    break
+  }
+  foreach net_name $seen {
+    set tree_of_net($net_name) $tree_of_net($key)
+  }
+  return $tree_of_net($key)
+}
+
+# a first stage takes its D from a port or, through repeaters only, from a register of another tree
+proc is_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return 1
+    }
+    set source [$driver getInst]
+    if {[is_repeater $source]} {
+      set net [input_net $source]
+      continue
+    }
+    if {![is_register $source]} {
+      return 0
+    }
+    if {[$source findITerm CLK] eq "NULL"} {
+      return 1
+    }
+    return [expr {[clock_tree $source] ne [clock_tree $inst]}]
+  }
+}

@@ -1,0 +1,54 @@
+source flow/common.tcl
+
+open_stage 7_stitch
+read_constraints $flow_sdc
+check_constrained
+set_dont_use $dont_use_cells
+
+# the case analysis on scan_en hides its load of every scan flop from repair, so it is freed here to
+# get a buffer tree, and held again for the report
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M2-M7
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_macros
+check_supply_pins
+estimate_parasitics -placement
+
+# placed timing at the slow corner, with ideal clocks
+set_case_analysis 0 [get_ports scan_en]
+set report $build_dir/reports/place.rpt
+file mkdir [file dirname $report]
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_design_area >> $report
+
+# SLVT share of the instances, which the specification holds to 28%
+set counts {}
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+    incr total
+  }
+}
+set share [expr {[dict exists $counts SL] ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+set channel [open $report a]
+puts $channel [format "instances %d, SLVT %.1f%%" $total $share]
+close $channel
+if {$share > 28.0} {
+  utl::warn FLW 30 [format "SLVT is %.1f%% of the instances, over 28%%" $share]
+}
+
+save_stage 8_place
