@@ -153,9 +153,9 @@ frame check sequence (FCS).
    * - words while the core is in reset
      - ignored; a frame open when a core reset is asserted is discarded and not counted
 
-A frame is dropped for at most one reason, checked in the order of the table,
-and is counted once: a frame already dropped for the queue, the buffer or its
-length is not counted again when a ``sop`` word ends it.
+A frame is counted once, under the first row of the table that applies to
+it, whatever the order in which its reasons arise, and it is not counted
+again when a ``sop`` word ends it.
 The FCS is the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected, preset to
 all ones, complemented), sent least significant byte first. A frame whose FCS
 is bad is still forwarded, with bit 0 of its FCS status clear.
@@ -166,7 +166,7 @@ selects that frame, or is released at once if the frame is dropped later.
 The ``sop`` check sees the entries in use at the start of its cycle, so an
 entry freed by a selection in that cycle does not count as free. A buffer line
 is in use from its write until the merge's read of it is performed at the
-SRAM. Each port has ``DESC_DEPTH`` entries (8 in this release) and 256 lines
+SRAM. Each port has ``DESC_DEPTH`` entries (4 in this release, set from the first synthesis) and 256 lines
 of 16 bytes.
 
 With ``aggM_ready`` low, a merge goes on issuing reads until its 16 egress
@@ -557,7 +557,7 @@ Requests that meet
    * - AHB access whose acknowledge comes within 3 ``hclk`` periods of the assertion of a core reset
      - OKAY or ERROR, free. Nothing it did outlasts the reset, which returns every register to its reset value.
    * - AHB access after a core reset ends
-     - ERROR until the third rising ``hclk`` edge after cycle 0, served from the sixth, free in between
+     - ERROR when its address phase is sampled before the third rising ``hclk`` edge after cycle 0, served when sampled at the sixth or later, free in between
    * - ``LOAD_NS`` write and a ``time_load_in`` edge taking effect in one core cycle, with a value already armed
      - the edge loads the value armed before the write, and the write arms its own value again
    * - W1C of ``TIME_STATUS`` bit 1 or 2 in the cycle in which that event sets it

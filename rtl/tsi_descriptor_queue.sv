@@ -1,5 +1,5 @@
 module tsi_descriptor_queue #(
-  parameter int DESC_DEPTH = 8
+  parameter int DESC_DEPTH = 4
 ) (
   input  logic clk,
   input  logic reset,
