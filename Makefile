@@ -88,13 +88,15 @@ early: $(BUILD)/7_stitch.odb
 ci: bench ci-flow check-floorplan-bad early
 
 bench:
-	signoff run signoff/tarsier_tsi.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,mutants --out build/signoff-bench
 
-signoff:
-	signoff run signoff/tarsier_tsi.toml --only lock,design,bench --out build/signoff-bench
+# the flow ends at placement so far, so the layout checks fail for want of a routed database
+signoff: place
+	signoff run signoff/tarsier_tsi.toml --out build/signoff
 
 views:
-	signoff run signoff/tarsier_tsi.toml --only lock,design,bench --out build/signoff-bench
+	@echo "views: the hand-off views need the routed database, which the flow does not build yet" >&2
+	@exit 1
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -261,10 +261,10 @@ reset ends without an ``eop`` word.
 Frames of one port leave in the order of their commit. Among the ports of one
 merge, the next frame is selected in the cycle in which the current frame's
 last SRAM read is issued, or in any cycle while the merge has no frame, from
-the queue heads as they stood two cycles earlier, since the comparison takes
-two cycles. The frame with the earliest stamp wins
-(seconds, then nanoseconds, then the 16-bit fraction), and on equal stamps
-the lower port number. A descriptor is seen at the head from the fourth core
+the queue heads as they stood three cycles earlier, since the heads are
+registered and the comparison takes two more cycles. The frame with the
+earliest stamp wins (seconds, then nanoseconds, then the 16-bit fraction),
+and on equal stamps the lower port number. A descriptor is seen at the head from the fourth core
 cycle after its frame's ``eop`` word is presented. The frames of one port
 always leave in commit order, whatever their stamps. With ``aggM_ready`` held
 high, this gives the order that the testbench checks: a frame B is never sent
@@ -275,7 +275,7 @@ core cycles before the last word of the frame sent ahead of B.
 
 With ``aggM_ready`` high, a lone 64-byte frame's first egress word is
 presented at most 20 core cycles after the cycle in which its last ingress
-word is presented (12 in the design). Each aggregation port moves one word in
+word is presented (16 in the design). Each aggregation port moves one word in
 every cycle in which it has a word and ``aggM_ready`` is high, which carries
 64-byte frames from its four ports at 25G line rate with no drop.
 

@@ -131,20 +131,20 @@ no other traffic:
      - 1
    * - queue head to merge
      - 1
-   * - stamp comparison and grant
-     - 2
+   * - queue head register, stamp comparison and grant
+     - 3
    * - read command to the SRAM channel
      - 1
    * - SRAM access and capture
      - 1
    * - read data to the east band
      - 1
-   * - aligner and CRC stages
-     - 2
+   * - holding buffer take, line register, aligner and CRC stages, word register
+     - 5
    * - egress FIFO bypass to the output flops
      - 1
    * - total
-     - 12, against the limit of 20
+     - 16, against the limit of 20
 
 Throughput
 ~~~~~~~~~~
@@ -160,9 +160,12 @@ Time counter
 
 The counter holds seconds (48 bits), nanoseconds (30) and fraction (32).
 Each cycle it adds the increment of the rate in use and any pending step.
-The sum, the sum less 10^9 with the seconds plus one, and the sum plus 10^9
-with the seconds less one are formed in parallel and one is chosen by range,
-so the loop is one adder and a multiplexer deep. A step is limited to a
+The sum, the sum less 10^9 and the sum plus 10^9 are formed in parallel and
+one is chosen by range, so the loop is one adder and a multiplexer deep. A
+rollover is registered and moves the seconds a cycle later, where the
+seconds one up and one down are kept ready in 16-bit segments with
+registered all-ones and all-zeros flags, so no carry runs across 48 bits in
+one cycle. A step is limited to a
 magnitude of at most 999,999,000 ns, which keeps the sum, with up to 2.5
 increments of at most 256 ns, within one second of the range.
 
@@ -266,8 +269,8 @@ Resets
 in each of ref25, ref10 and the core clock. While it is asserted the switch
 requests the branch that ``rate_strap`` names. Registers take a synchronous reset from their
 domain's synchronizer, because the ASAP7 scan flops have no asynchronous
-reset. The core reset synchronizer has two more stages for distribution
-across the die, all four with an asynchronous clear, so every core register
+reset. The core reset synchronizer has two stages, and each unit has two
+distribution stages of its own fed from them, all with an asynchronous clear, so every core register
 takes its reset at the first core edge after ``core_rst_n`` falls, and cycle 0
 follows the fourth edge after its release. ``hresetn`` is released
 synchronously to ``hclk`` by the AHB system and is used as a synchronous reset
@@ -299,7 +302,7 @@ chains and of the length balance:
      - Reason
    * - ``u_clock_switch`` flops
      - clocked by ref25 or ref10 ahead of the test mux
-   * - ``u_core_reset_sync`` and the switch's reset synchronizers
+   * - ``u_core_reset_sync``, the units' ``*_reset_sync`` distribution stages and the switch's reset synchronizers
      - asynchronous clear
 
 The 16 chains are stitched by placement after global placement and lie

@@ -80,8 +80,13 @@ module tarsier_tsi (
   logic core_clk;
   logic hclk_tree;
   logic rate_10g;
+  logic core_release;
   logic core_reset_n_sync;
   logic core_reset;
+  logic time_counter_reset_n;
+  logic time_counter_reset;
+  logic registers_reset_n;
+  logic registers_reset;
   logic hclk_reset;
 
   logic [7:0] ingress_valid;
@@ -262,17 +267,44 @@ module tarsier_tsi (
   );
 
   // resets
-  // two synchronizer and two distribution stages, so that the fourth edge with
-  // core_rst_n high starts cycle 0
+  // two synchronizer stages, then two distribution stages beside each unit, so
+  // that the fourth edge with core_rst_n high starts cycle 0 everywhere
   tsi_reset_sync #(
-    .STAGES (4)
+    .STAGES (2)
   ) u_core_reset_sync (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
+    .release_in  (1'b1),
+    .test_mode   (test_mode),
+    .reset_n_out (core_release)
+  );
+
+  tsi_reset_sync u_time_counter_reset_sync (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .release_in  (core_release),
+    .test_mode   (test_mode),
+    .reset_n_out (time_counter_reset_n)
+  );
+
+  tsi_reset_sync u_registers_reset_sync (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .release_in  (core_release),
+    .test_mode   (test_mode),
+    .reset_n_out (registers_reset_n)
+  );
+
+  tsi_reset_sync u_bridge_reset_sync (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .release_in  (core_release),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_n_sync)
   );
 
+  assign time_counter_reset = ~time_counter_reset_n;
+  assign registers_reset = ~registers_reset_n;
   assign core_reset = ~core_reset_n_sync;
 
   // released synchronously to hclk by the ahb system
@@ -281,7 +313,7 @@ module tarsier_tsi (
   // time
   tsi_time_counter u_time_counter (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (time_counter_reset),
     .test_enable         (scan_en),
     .rate_10g            (rate_10g),
     .inc25_ns            (inc25_ns),
@@ -364,7 +396,7 @@ module tarsier_tsi (
 
   tsi_registers u_registers (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (registers_reset),
     .test_enable         (scan_en),
     .rate_strap          (rate_strap),
     .access              (register_access),
@@ -419,9 +451,37 @@ module tarsier_tsi (
     assign band_nanoseconds = (n < 4) ? north_nanoseconds : south_nanoseconds;
     assign band_fraction = (n < 4) ? north_fraction : south_fraction;
 
+    logic ingress_reset_n;
+    logic queue_reset_n;
+    logic buffer_reset_n;
+
+    tsi_reset_sync u_ingress_reset_sync (
+      .clk         (core_clk),
+      .reset_n_in  (core_rst_n),
+      .release_in  (core_release),
+      .test_mode   (test_mode),
+      .reset_n_out (ingress_reset_n)
+    );
+
+    tsi_reset_sync u_queue_reset_sync (
+      .clk         (core_clk),
+      .reset_n_in  (core_rst_n),
+      .release_in  (core_release),
+      .test_mode   (test_mode),
+      .reset_n_out (queue_reset_n)
+    );
+
+    tsi_reset_sync u_buffer_reset_sync (
+      .clk         (core_clk),
+      .reset_n_in  (core_rst_n),
+      .release_in  (core_release),
+      .test_mode   (test_mode),
+      .reset_n_out (buffer_reset_n)
+    );
+
     tsi_ingress_port u_ingress (
       .clk                (core_clk),
-      .reset              (core_reset),
+      .reset              (~ingress_reset_n),
       .test_enable        (scan_en),
       .in_valid           (ingress_valid[n]),
       .in_sop             (ingress_sop[n]),
@@ -455,7 +515,7 @@ module tarsier_tsi (
 
     tsi_descriptor_queue u_queue (
       .clk                (core_clk),
-      .reset              (core_reset),
+      .reset              (~queue_reset_n),
       .test_enable        (scan_en),
       .reserve            (queue_reserve[n]),
       .cancel             (queue_cancel[n]),
@@ -477,7 +537,7 @@ module tarsier_tsi (
 
     tsi_frame_buffer u_buffer (
       .clk          (core_clk),
-      .reset        (core_reset),
+      .reset        (~buffer_reset_n),
       .test_enable  (scan_en),
       .line_write   (line_write[n]),
       .line_last    (line_last[n]),
@@ -492,13 +552,29 @@ module tarsier_tsi (
 
   // merges, each over four ports
   for (genvar m = 0; m < 2; m++) begin : gen_merge
+    logic merge_reset_n;
+    logic [4:0] merge_unit;
+
+    // copied beside each merge, since the register file sits across the die
+    always_ff @(posedge core_clk) begin
+      merge_unit <= unit;
+    end
+
+    tsi_reset_sync u_merge_reset_sync (
+      .clk         (core_clk),
+      .reset_n_in  (core_rst_n),
+      .release_in  (core_release),
+      .test_mode   (test_mode),
+      .reset_n_out (merge_reset_n)
+    );
+
     tsi_merge #(
       .MERGE_INDEX (m)
     ) u_merge (
       .clk              (core_clk),
-      .reset            (core_reset),
+      .reset            (~merge_reset_n),
       .test_enable      (scan_en),
-      .unit             (unit),
+      .unit             (merge_unit),
       .head_valid       (head_valid[4 * m +: 4]),
       .head_seconds     (head_seconds[4 * m +: 4]),
       .head_nanoseconds (head_nanoseconds[4 * m +: 4]),

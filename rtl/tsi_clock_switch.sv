@@ -26,6 +26,7 @@ module tsi_clock_switch (
   tsi_reset_sync u_reset_sync25 (
     .clk         (ref25_clk),
     .reset_n_in  (core_rst_n),
+    .release_in  (1'b1),
     .test_mode   (test_mode),
     .reset_n_out (reset25_n)
   );
@@ -33,6 +34,7 @@ module tsi_clock_switch (
   tsi_reset_sync u_reset_sync10 (
     .clk         (ref10_clk),
     .reset_n_in  (core_rst_n),
+    .release_in  (1'b1),
     .test_mode   (test_mode),
     .reset_n_out (reset10_n)
   );

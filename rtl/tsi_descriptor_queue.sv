@@ -30,8 +30,12 @@ module tsi_descriptor_queue #(
   logic [COUNT_WIDTH-1:0] stored_next;
   logic [DESC_DEPTH-1:0] write_select;
   logic [DESC_DEPTH-1:0] read_select;
+  logic [DESC_DEPTH-1:0] read_select_after;
+  logic load_empty;
   logic pop;
   logic [ENTRY_WIDTH-1:0] commit_entry;
+  logic [ENTRY_WIDTH-1:0] next_entry;
+  logic [ENTRY_WIDTH-1:0] head_next;
   logic [ENTRY_WIDTH-1:0] head_entry;
   wire [DESC_DEPTH-1:0][ENTRY_WIDTH-1:0] entry_values;
 
@@ -39,6 +43,7 @@ module tsi_descriptor_queue #(
   assign pop = head_pop & head_valid;
   assign full = used == COUNT_WIDTH'(DESC_DEPTH);
   assign stored_next = stored + COUNT_WIDTH'(commit) - COUNT_WIDTH'(pop);
+  assign read_select_after = {read_select[DESC_DEPTH-2:0], read_select[DESC_DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,7 +60,7 @@ module tsi_descriptor_queue #(
         write_select <= {write_select[DESC_DEPTH-2:0], write_select[DESC_DEPTH-1]};
       end
       if (pop) begin
-        read_select <= {read_select[DESC_DEPTH-2:0], read_select[DESC_DEPTH-1]};
+        read_select <= read_select_after;
       end
     end
   end
@@ -81,13 +86,24 @@ module tsi_descriptor_queue #(
     assign entry_values[i] = value;
   end
 
-  // head of the ring
+  // head of the ring, held in its own register so that the merges see flops
+  // the entry behind the head is read ahead, so the pop only enables the load.
+  // A commit to the head position, into an empty ring or the one being
+  // emptied by the pop, is taken straight from the commit.
   always_comb begin
-    head_entry = '0;
+    next_entry = '0;
     for (int i = 0; i < DESC_DEPTH; i++) begin
-      head_entry = head_entry | (entry_values[i] & {ENTRY_WIDTH{read_select[i]}});
+      next_entry = next_entry | (entry_values[i] & {ENTRY_WIDTH{read_select_after[i]}});
     end
   end
+
+  assign load_empty = commit & (stored == '0);
+  assign head_next = (load_empty | (commit & (write_select == read_select_after))) ? commit_entry : next_entry;
+
+  tsi_gated_register #(.WIDTH(ENTRY_WIDTH)) u_head (
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (pop | load_empty),
+    .reset_value ('0), .d (head_next), .q (head_entry)
+  );
 
   assign head_seconds = head_entry[106:59];
   assign head_nanoseconds = head_entry[58:29];

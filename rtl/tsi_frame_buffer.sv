@@ -1,4 +1,6 @@
-module tsi_frame_buffer (
+module tsi_frame_buffer
+  import tsi_pkg::*;
+(
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
@@ -16,7 +18,15 @@ module tsi_frame_buffer (
   logic [8:0] frame_start;
   logic [8:0] read_pointer;
   logic [8:0] used;
-  logic [8:0] used_after_abort;
+  logic [8:0] used_up;
+  logic [8:0] used_down;
+  logic [8:0] committed;
+  logic [8:0] committed_down;
+  logic [47:0] write_pointer_up;
+  logic [47:0] read_pointer_up;
+  logic [47:0] used_up_wide;
+  logic [47:0] used_down_wide;
+  logic [47:0] committed_down_wide;
   logic [2:0] reads_waiting;
   logic read_now;
 
@@ -31,9 +41,18 @@ module tsi_frame_buffer (
   // writes first, then the oldest waiting read
   assign read_now = ~line_write & (read_request | (reads_waiting != 3'd0));
 
-  // lines in use, from write until their read is performed
+  // lines in use, from write until their read is performed, and lines of
+  // committed frames, which is what an abort leaves in use
+  // both move by at most one, so each next value is a select of precomputed steps
   assign full = used[8];
-  assign used_after_abort = frame_start - read_pointer;
+  assign used_up_wide = increment({39'd0, used});
+  assign used_down_wide = decrement({39'd0, used});
+  assign committed_down_wide = decrement({39'd0, committed});
+  assign write_pointer_up = increment({39'd0, write_pointer});
+  assign read_pointer_up = increment({39'd0, read_pointer});
+  assign used_up = used_up_wide[8:0];
+  assign used_down = used_down_wide[8:0];
+  assign committed_down = committed_down_wide[8:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -41,19 +60,31 @@ module tsi_frame_buffer (
       frame_start <= 9'd0;
       read_pointer <= 9'd0;
       used <= 9'd0;
+      committed <= 9'd0;
       reads_waiting <= 3'd0;
     end else begin
       if (line_abort) begin
         write_pointer <= frame_start;
-        used <= used_after_abort - {8'd0, read_now};
+        used <= read_now ? committed_down : committed;
       end else begin
-        write_pointer <= write_pointer + {8'd0, line_write};
-        used <= used + {8'd0, line_write} - {8'd0, read_now};
+        if (line_write) begin
+          write_pointer <= write_pointer_up[8:0];
+        end
+        if (line_write & ~read_now) begin
+          used <= used_up;
+        end else if (~line_write & read_now) begin
+          used <= used_down;
+        end
       end
       if (line_write & line_last) begin
-        frame_start <= write_pointer + 9'd1;
+        frame_start <= write_pointer_up[8:0];
+        committed <= read_now ? used : used_up;
+      end else if (read_now) begin
+        committed <= committed_down;
       end
-      read_pointer <= read_pointer + {8'd0, read_now};
+      if (read_now) begin
+        read_pointer <= read_pointer_up[8:0];
+      end
       reads_waiting <= reads_waiting + {2'd0, read_request} - {2'd0, read_now};
     end
   end

@@ -34,6 +34,26 @@ module tsi_ingress_port
   output logic [1:0] count_drop_length
 );
 
+  // a + b + c as a carry-save level and an add split at bit 16, as
+  // {lower half with its carry, upper half, upper half plus one}
+  function automatic logic [48:0] split_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] partial;
+    logic [31:0] carry;
+    logic [16:0] lower;
+    logic [15:0] upper;
+    logic [15:0] upper_carried;
+    partial = a ^ b ^ c;
+    carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+    lower = {1'b0, partial[15:0]} + {1'b0, carry[15:0]};
+    upper = partial[31:16] + carry[31:16];
+    upper_carried = partial[31:16] + carry[31:16] + 16'd1;
+    return {lower, upper, upper_carried};
+  endfunction
+
+  function automatic logic [31:0] joined_sum(input logic [48:0] split);
+    return {split[48] ? split[15:0] : split[31:16], split[47:32]};
+  endfunction
+
   logic port_valid;
   logic port_sop;
   logic port_eop;
@@ -62,12 +82,22 @@ module tsi_ingress_port
   logic line_complete;
 
   logic [31:0] crc;
-  logic [31:0] crc_start;
-  logic [31:0] crc_byte1;
-  logic [31:0] crc_byte2;
-  logic [31:0] crc_byte3;
-  logic [31:0] crc_byte4;
+  logic [31:0] data_byte1;
+  logic [31:0] data_byte2;
+  logic [31:0] data_byte3;
+  logic [31:0] data_byte4;
+  logic [3:0] word_bytes;
+  logic [31:0] data_term;
+  logic [31:0] preset_term;
+  logic crc_update;
+  logic [3:0] crc_select;
+  logic [31:0] crc_data;
+  logic [31:0] state_byte1;
+  logic [31:0] state_byte2;
+  logic [31:0] state_byte3;
+  logic [31:0] state_byte4;
   logic [31:0] crc_next;
+  logic fcs_good;
 
   logic [31:0] byte_mask;
   logic [31:0] masked_data;
@@ -90,16 +120,22 @@ module tsi_ingress_port
   logic commit_now;
   logic buffer_drop_end;
 
-  logic sop_delay1;
-  logic sop_delay2;
-  logic stamp_load;
+  logic [6:1] sop_delay;
+  logic [30:0] offset_local;
+  logic [47:0] raw_seconds;
+  logic [29:0] raw_nanoseconds;
+  logic [31:0] raw_wide;
+  logic [31:0] offset_wide;
+  logic [48:0] split_same;
+  logic [48:0] split_less;
+  logic [48:0] split_more;
+  logic [31:0] offset_same;
+  logic [31:0] offset_less;
+  logic [31:0] offset_more;
+  logic second_up;
+  logic second_down;
   logic [47:0] stamp_seconds;
   logic [29:0] stamp_nanoseconds;
-  logic [63:0] raw_wide;
-  logic [63:0] offset_wide;
-  logic [63:0] offset_same;
-  logic [63:0] offset_less;
-  logic [63:0] offset_more;
 
   // port flops
   always_ff @(posedge clk) begin
@@ -158,28 +194,74 @@ module tsi_ingress_port
   assign queue_cancel = (inherit & port_eop) | (proceed & frame_held & length_drop) | buffer_drop_end;
 
   // fcs check over the whole frame
-  assign crc_start = start ? 32'hFFFF_FFFF : crc;
-  assign crc_byte1 = crc32_byte(crc_start, port_data[31:24]);
-  assign crc_byte2 = crc32_byte(crc_byte1, port_data[23:16]);
-  assign crc_byte3 = crc32_byte(crc_byte2, port_data[15:8]);
-  assign crc_byte4 = crc32_byte(crc_byte3, port_data[7:0]);
+  // the crc is linear, so the data's share and the preset's share of a word are
+  // formed a cycle ahead and the loop holds only the state's share
+  assign data_byte1 = crc32_byte(32'd0, port_data[31:24]);
+  assign data_byte2 = crc32_byte(data_byte1, port_data[23:16]);
+  assign data_byte3 = crc32_byte(data_byte2, port_data[15:8]);
+  assign data_byte4 = crc32_byte(data_byte3, port_data[7:0]);
 
   always_comb begin
-    crc_next = crc_byte4;
+    word_bytes = 4'b1000;
     if (port_eop) begin
       case (port_empty)
-        2'd1: crc_next = crc_byte3;
-        2'd2: crc_next = crc_byte2;
-        2'd3: crc_next = crc_byte1;
-        default: crc_next = crc_byte4;
+        2'd1: word_bytes = 4'b0100;
+        2'd2: word_bytes = 4'b0010;
+        2'd3: word_bytes = 4'b0001;
+        default: word_bytes = 4'b1000;
       endcase
     end
   end
 
+  always_comb begin
+    case (word_bytes)
+      4'b0001: data_term = data_byte1;
+      4'b0010: data_term = data_byte2;
+      4'b0100: data_term = data_byte3;
+      default: data_term = data_byte4;
+    endcase
+  end
+
+  always_comb begin
+    case (word_bytes)
+      4'b0001: preset_term = crc32_byte(32'hFFFF_FFFF, 8'h00);
+      4'b0010: preset_term = crc32_byte(crc32_byte(32'hFFFF_FFFF, 8'h00), 8'h00);
+      4'b0100: preset_term = crc32_byte(crc32_byte(crc32_byte(32'hFFFF_FFFF, 8'h00), 8'h00), 8'h00);
+      default: preset_term = crc32_byte(crc32_byte(crc32_byte(crc32_byte(32'hFFFF_FFFF, 8'h00), 8'h00), 8'h00), 8'h00);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      crc_update <= 1'b0;
+    end else begin
+      crc_update <= start | proceed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_select <= start ? 4'b0000 : word_bytes;
+    crc_data <= start ? (data_term ^ preset_term) : data_term;
+  end
+
+  assign state_byte1 = crc32_byte(crc, 8'h00);
+  assign state_byte2 = crc32_byte(state_byte1, 8'h00);
+  assign state_byte3 = crc32_byte(state_byte2, 8'h00);
+  assign state_byte4 = crc32_byte(state_byte3, 8'h00);
+
+  assign crc_next = crc_data
+                    ^ (state_byte1 & {32{crc_select[0]}})
+                    ^ (state_byte2 & {32{crc_select[1]}})
+                    ^ (state_byte3 & {32{crc_select[2]}})
+                    ^ (state_byte4 & {32{crc_select[3]}});
+
   tsi_gated_register #(.WIDTH(32)) u_crc (
-    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (start | proceed),
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (crc_update),
     .reset_value (32'd0), .d (crc_next), .q (crc)
   );
+
+  // the crc closes a cycle after the eop word's line stage, in time for the commit
+  assign fcs_good = crc == CRC_RESIDUE;
 
   // byte mask of the last word
   always_comb begin
@@ -270,7 +352,7 @@ module tsi_ingress_port
     end else begin
       commit <= commit_now;
       count_frame <= commit_now;
-      count_fcs_error <= commit_now & (crc != CRC_RESIDUE);
+      count_fcs_error <= commit & ~fcs_good;
       count_drop_queue <= pending_drop_queue | replaced_queue;
       count_drop_buffer <= buffer_drop_end | replaced_buffer;
       count_drop_length <= {replaced_length & pending_drop_length, replaced_length ^ pending_drop_length};
@@ -280,54 +362,79 @@ module tsi_ingress_port
   always_ff @(posedge clk) begin
     if (commit_now) begin
       commit_length <= pending_length;
-      commit_fcs_good <= crc == CRC_RESIDUE;
     end
   end
+
+  assign commit_fcs_good = fcs_good;
 
   // stamp, aligned with the two registers of the time bus
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      sop_delay1 <= 1'b0;
-      sop_delay2 <= 1'b0;
-      stamp_load <= 1'b0;
+      sop_delay <= 6'd0;
     end else begin
-      sop_delay1 <= start;
-      sop_delay2 <= sop_delay1;
-      stamp_load <= sop_delay2;
+      sop_delay <= {sop_delay[5:1], start};
     end
   end
 
-  // offset with nanosecond and second rollover, applied in place one cycle after the time is taken
-  assign raw_wide = {34'd0, commit_nanoseconds};
-  assign offset_wide = {{33{offset[30]}}, offset};
-  assign offset_same = raw_wide + offset_wide;
-  assign offset_less = sum3(raw_wide, offset_wide, {32'd0, MINUS_SECOND_NS});
-  assign offset_more = sum3(raw_wide, offset_wide, {32'd0, SECOND_NS});
+  tsi_gated_register #(.WIDTH(94)) u_raw (
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay[2]),
+    .reset_value (94'd0), .d ({time_seconds, time_nanoseconds, time_fraction}),
+    .q ({raw_seconds, raw_nanoseconds, commit_fraction})
+  );
+
+  // offset with nanosecond and second rollover over three stages, which the
+  // commit at least 15 cycles after the sop leaves room for. The sums are split
+  // at bit 16, with both upper halves formed, and joined in the next stage. The
+  // local copy of the offset is one cycle late, so it is sampled one cycle
+  // later to match.
+  always_ff @(posedge clk) begin
+    offset_local <= offset;
+  end
+
+  assign raw_wide = {2'b00, raw_nanoseconds};
+  assign offset_wide = {offset_local[30], offset_local};
+
+  tsi_gated_register #(.WIDTH(147)) u_offset_sum (
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay[4]),
+    .reset_value (147'd0),
+    .d ({split_sum(raw_wide, offset_wide, 32'd0), split_sum(raw_wide, offset_wide, MINUS_SECOND_NS),
+         split_sum(raw_wide, offset_wide, SECOND_NS)}),
+    .q ({split_same, split_less, split_more})
+  );
+
+  assign offset_same = joined_sum(split_same);
+  assign offset_less = joined_sum(split_less);
+  assign offset_more = joined_sum(split_more);
 
   always_comb begin
-    if (sop_delay2) begin
-      stamp_seconds = time_seconds;
-      stamp_nanoseconds = time_nanoseconds;
-    end else if (~offset_less[31]) begin
-      stamp_seconds = increment(commit_seconds);
+    if (~offset_less[31]) begin
       stamp_nanoseconds = offset_less[29:0];
     end else if (offset_same[31]) begin
-      stamp_seconds = decrement(commit_seconds);
       stamp_nanoseconds = offset_more[29:0];
     end else begin
-      stamp_seconds = commit_seconds;
       stamp_nanoseconds = offset_same[29:0];
     end
   end
 
-  tsi_gated_register #(.WIDTH(78)) u_stamp (
-    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay2 | stamp_load),
-    .reset_value (78'd0), .d ({stamp_seconds, stamp_nanoseconds}), .q ({commit_seconds, commit_nanoseconds})
+  tsi_gated_register #(.WIDTH(32)) u_stamp_nanoseconds (
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay[5]),
+    .reset_value (32'd0), .d ({~offset_less[31], offset_same[31], stamp_nanoseconds}),
+    .q ({second_up, second_down, commit_nanoseconds})
   );
 
-  tsi_gated_register #(.WIDTH(16)) u_fraction (
-    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay2),
-    .reset_value (16'd0), .d (time_fraction), .q (commit_fraction)
+  always_comb begin
+    if (second_up) begin
+      stamp_seconds = increment(raw_seconds);
+    end else if (second_down) begin
+      stamp_seconds = decrement(raw_seconds);
+    end else begin
+      stamp_seconds = raw_seconds;
+    end
+  end
+
+  tsi_gated_register #(.WIDTH(48)) u_stamp_seconds (
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (sop_delay[6]),
+    .reset_value (48'd0), .d (stamp_seconds), .q (commit_seconds)
   );
 
 endmodule

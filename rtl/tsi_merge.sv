@@ -26,7 +26,31 @@ module tsi_merge #(
 
   localparam int DESCRIPTOR_WIDTH = 109;
 
+  // stamp order as a tree of less and equal pairs
+  // A plain compare maps to a carry chain of about twenty gates, so the 94
+  // bits are folded in seven levels, padded with equal bits to 128.
+  function automatic logic not_later(input logic [93:0] first_stamp, input logic [93:0] second_stamp);
+    logic [127:0] less;
+    logic [127:0] same;
+    less = {34'd0, ~first_stamp & second_stamp};
+    same = {{34{1'b1}}, ~(first_stamp ^ second_stamp)};
+    for (int span = 1; span < 128; span = span * 2) begin
+      for (int index = 0; index < 128; index = index + 2 * span) begin
+        less[index] = less[index + span] || same[index + span] && less[index];
+        same[index] = same[index + span] && same[index];
+      end
+    end
+    return less[0] || same[0];
+  endfunction
+
+  logic [3:0] held_valid;
+  logic [3:0][47:0] held_seconds;
+  logic [3:0][29:0] held_nanoseconds;
+  logic [3:0][15:0] held_fraction;
+  logic [3:0][11:0] held_length;
+  logic [3:0] held_fcs_good;
   logic [3:0][93:0] stamp;
+  logic [3:0] popped;
   logic [3:0] present;
   logic ahead_01;
   logic ahead_02;
@@ -49,6 +73,9 @@ module tsi_merge #(
   logic [3:0][2:0] holding_credits;
   logic [3:0] holding_open;
   logic last_read;
+  logic credit_one;
+  logic credit_two;
+  logic [4:0] credits_held;
   logic credit_open;
   logic read_go;
   logic free;
@@ -77,39 +104,62 @@ module tsi_merge #(
   logic returned;
   logic egress_empty;
 
+  // queue heads
+  // The heads are registered at the pins because the queues sit across the
+  // die, so the choice sees them as they stood two cycles before.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_seconds <= head_seconds;
+    held_nanoseconds <= head_nanoseconds;
+    held_fraction <= head_fraction;
+    held_length <= head_length;
+    held_fcs_good <= head_fcs_good;
+  end
+
   // stamp comparison of every pair of heads
-  // All six pairs are compared at the queue pins, so the second cycle only
-  // picks the winner and can still issue the first read of an idle merge.
+  // All six pairs are compared at the registered heads, so the next cycle
+  // only picks the winner and can still issue the first read of an idle merge.
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      stamp[index] = {head_seconds[index], head_nanoseconds[index], head_fraction[index]};
+      stamp[index] = {held_seconds[index], held_nanoseconds[index], held_fraction[index]};
     end
   end
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       logic [11:0] length;
-      length = head_length[index];
+      length = held_length[index];
       head_lines[index] = length[11:4] + 8'(length[3:0] != 4'd0);
       head_lines_after_first[index] = 8'((length - 12'd1) >> 4);
     end
   end
 
+  // A popped head stays in the registered copy for two more cycles, so its
+  // port is left out of the choice until the queue's next entry arrives.
   always_ff @(posedge clk) begin
     if (reset) begin
+      popped <= '0;
       present <= '0;
     end else begin
-      present <= head_valid;
+      popped <= head_pop;
+      present <= held_valid & ~head_pop & ~popped;
     end
   end
 
   always_ff @(posedge clk) begin
-    ahead_01 <= stamp[0] <= stamp[1];
-    ahead_02 <= stamp[0] <= stamp[2];
-    ahead_03 <= stamp[0] <= stamp[3];
-    ahead_12 <= stamp[1] <= stamp[2];
-    ahead_13 <= stamp[1] <= stamp[3];
-    ahead_23 <= stamp[2] <= stamp[3];
+    ahead_01 <= not_later(stamp[0], stamp[1]);
+    ahead_02 <= not_later(stamp[0], stamp[2]);
+    ahead_03 <= not_later(stamp[0], stamp[3]);
+    ahead_12 <= not_later(stamp[1], stamp[2]);
+    ahead_13 <= not_later(stamp[1], stamp[3]);
+    ahead_23 <= not_later(stamp[2], stamp[3]);
     lines <= head_lines;
     lines_after_first <= head_lines_after_first;
   end
@@ -131,22 +181,19 @@ module tsi_merge #(
 
   // read sequencing
   // A frame is chosen when the current one issues its last read, or at once
-  // while no frame is being read. Frames are at least four lines long, so the
-  // comparison has seen the queue's next entry before the next choice.
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      holding_open[index] = holding_credits[index] != 3'd0;
-    end
-  end
-
-  assign last_read = remaining == 8'd1;
-  assign credit_open = last_read ? egress_credits > 5'd1 : egress_credits != 5'd0;
+  // while no frame is being read. Frames are at least four lines long, so two
+  // choices are at least three cycles apart.
+  // The credit and last-read flags are registers that hold the compares of
+  // the next counts, so a read decision starts from flops only.
+  assign credit_open = last_read ? credit_two : credit_one;
   assign read_go = reading && |(current & holding_open) && credit_open;
   assign free = !reading || read_go && last_read;
   assign select = free && |winner;
-  assign start = select && !reading && |(winner & holding_open) && egress_credits != 5'd0;
+  assign start = select && !reading && |(winner & holding_open) && credit_one;
   assign read_next = ({4{read_go}} & current) | ({4{start}} & winner);
   assign spend = read_go && last_read ? 2'd2 : 2'(read_go || start);
+
+  assign credits_held = egress_credits + 5'(returned);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,14 +201,20 @@ module tsi_merge #(
       head_pop <= '0;
       read_request <= '0;
       egress_credits <= 5'd16;
+      credit_one <= 1'b1;
+      credit_two <= 1'b1;
       holding_credits <= {4{3'd4}};
+      holding_open <= '1;
     end else begin
       reading <= select || reading && !(read_go && last_read);
       head_pop <= {4{select}} & winner;
       read_request <= read_next;
-      egress_credits <= egress_credits - 5'(spend) + 5'(returned);
+      egress_credits <= credits_held - 5'(spend);
+      credit_one <= credits_held > 5'(spend);
+      credit_two <= credits_held > 5'(spend) + 5'd1;
       for (int index = 0; index < 4; index++) begin
         holding_credits[index] <= holding_credits[index] - 3'(read_next[index]) + 3'(line_take[index]);
+        holding_open[index] <= line_take[index] || holding_credits[index] > 3'd1 || holding_credits[index] == 3'd1 && !read_next[index];
       end
     end
   end
@@ -175,18 +228,23 @@ module tsi_merge #(
     end
   end
 
+  // A chosen frame has at least three reads left, so its last read comes later.
+  always_ff @(posedge clk) begin
+    last_read <= !select && (read_go ? remaining == 8'd2 : remaining == 8'd1);
+  end
+
   // chosen descriptors
-  // The head of a popped port still holds the chosen entry in the pop cycle,
-  // so the descriptor is taken from the queue pins then.
+  // The registered head of a popped port still holds the chosen entry in the
+  // pop cycle, so the descriptor is taken from it then.
   assign pushed_port[0] = head_pop[1] || head_pop[3];
   assign pushed_port[1] = head_pop[2] || head_pop[3];
 
   always_comb begin
     pushed = '0;
     for (int index = 0; index < 4; index++) begin
-      pushed |= {DESCRIPTOR_WIDTH{head_pop[index]}} & {head_fcs_good[index], 2'd0, head_length[index], stamp[index]};
+      pushed |= {DESCRIPTOR_WIDTH{head_pop[index]}} & {lines[index], held_fcs_good[index], 2'd0, held_length[index][3:0], stamp[index]};
     end
-    pushed[107:106] = pushed_port;
+    pushed[99:98] = pushed_port;
   end
 
   tsi_merge_frame_queue #(
@@ -226,13 +284,14 @@ module tsi_merge #(
     .test_enable       (test_enable),
     .unit              (unit),
     .frame_valid       (queue_valid),
-    .frame_port        (queue_head[107:106]),
-    .frame_length      (queue_head[105:94]),
+    .frame_port        (queue_head[99:98]),
+    .frame_remainder   (queue_head[97:94]),
+    .frame_lines       (queue_head[108:101]),
     .frame_seconds     (queue_head[93:46]),
     .frame_nanoseconds (queue_head[45:16]),
     .frame_fraction    (queue_head[15:0]),
-    .frame_fcs_good    (queue_head[108]),
-    .frame_load        (queue_pop),
+    .frame_fcs_good    (queue_head[100]),
+    .frame_pop         (queue_pop),
     .line_ready        (line_ready),
     .line_data         (line_data),
     .line_take         (line_take),
@@ -281,10 +340,13 @@ module tsi_merge #(
   credits_back: assert property (@(posedge clk) disable iff (reset || !reset_seen) !quiet || egress_credits == 5'd16 && holding_credits == {4{3'd4}});
   egress_credit_bound: assert property (@(posedge clk) disable iff (reset || !reset_seen) egress_credits <= 5'd16);
   one_read: assert property (@(posedge clk) disable iff (reset || !reset_seen) (read_request & (read_request - 4'd1)) == 4'd0);
+  credit_flags: assert property (@(posedge clk) disable iff (reset || !reset_seen) credit_one == (egress_credits != 5'd0) && credit_two == (egress_credits > 5'd1));
+  last_flag: assert property (@(posedge clk) disable iff (reset || !reset_seen) !reading || last_read == (remaining == 8'd1));
   length_range: assert property (@(posedge clk) disable iff (reset || !reset_seen) !select || winner_lines >= 8'd4);
 
   for (genvar index = 0; index < 4; index++) begin : gen_check
     holding_credit_bound: assert property (@(posedge clk) disable iff (reset || !reset_seen) holding_credits[index] <= 3'd4);
+    holding_flag: assert property (@(posedge clk) disable iff (reset || !reset_seen) holding_open[index] == (holding_credits[index] != 3'd0));
     holding_fill: assert property (@(posedge clk) disable iff (reset || !reset_seen) line_count[index] <= 3'd4 - holding_credits[index]);
   end
 

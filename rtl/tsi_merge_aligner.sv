@@ -7,12 +7,13 @@ module tsi_merge_aligner #(
   input  logic [4:0] unit,
   input  logic frame_valid,
   input  logic [1:0] frame_port,
-  input  logic [11:0] frame_length,
+  input  logic [3:0] frame_remainder,
+  input  logic [7:0] frame_lines,
   input  logic [47:0] frame_seconds,
   input  logic [29:0] frame_nanoseconds,
   input  logic [15:0] frame_fraction,
   input  logic frame_fcs_good,
-  output logic frame_load,
+  output logic frame_pop,
   input  logic [3:0] line_ready,
   input  logic [3:0][127:0] line_data,
   output logic [3:0] line_take,
@@ -98,38 +99,48 @@ module tsi_merge_aligner #(
   endfunction
 
   logic [3:0] next_offset;
-  logic [7:0] next_lines;
   logic [127:0] next_trailer;
-  logic [127:0] next_trailer_rotated;
   logic [15:0] next_low;
 
+  logic frame_load;
   logic active;
   logic finish;
   logic first;
+  logic streaming;
   logic [7:0] left;
-  logic [1:0] port;
-  logic [3:0] offset;
+  logic [3:0] port_select;
   logic wide;
+  logic load_data;
+  logic load_trailer;
+  logic [3:0] offset;
   logic [3:0] empty;
   logic [15:0] low;
   logic [127:0] trailer;
   logic [31:0] initial_crc;
-  logic frame_clk;
+  logic data_clk;
+  logic trailer_clk;
 
   logic [127:0] line;
   logic take;
   logic emit;
-  logic before_trailer;
-  logic at_trailer;
-  logic after_one;
-  logic after_two;
+  logic line_clk;
+
+  logic l_valid;
+  logic l_first;
+  logic l_finish;
+  logic l_chunk;
+  logic l_before_trailer;
+  logic l_at_trailer;
+  logic l_after_one;
+  logic l_after_two;
+  logic [127:0] l_line;
+  logic [127:0] l_previous;
+
   logic [15:0] fcs_lane;
   logic [127:0] word;
-  logic [127:0] previous;
   logic [127:0] funnel_high;
   logic [127:0] funnel_low;
   logic [255:0] funnel;
-  logic line_clk;
 
   logic a_valid;
   logic a_sop;
@@ -145,8 +156,9 @@ module tsi_merge_aligner #(
   logic [31:0] a_initial_crc;
   logic a_clk;
 
-  logic [15:0] fcs_position;
-  logic [15:0][1:0] fcs_index;
+  logic [15:0][3:0] fcs_select;
+  logic [15:0][3:0] fcs_select_next;
+  logic [15:0][3:0] fcs_select_held;
 
   logic b_valid;
   logic b_sop;
@@ -154,22 +166,20 @@ module tsi_merge_aligner #(
   logic [3:0] b_empty;
   logic b_chunk;
   logic b_first;
-  logic b_after_two;
   logic [127:0] b_word;
   logic [31:0] b_chunk_crc;
-  logic [15:0] b_fcs_position;
-  logic [15:0][1:0] b_fcs_index;
+  logic [15:0][3:0] b_fcs_select_next;
+  logic [15:0][3:0] b_fcs_select_held;
   logic b_clk;
 
   logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [31:0] fcs;
+  logic [127:0] fcs_word;
+  logic word_clk;
 
   // next frame
-  assign next_offset = frame_length[3:0] - 4'd4;
-  assign next_lines = frame_length[11:4] + 8'(frame_length[3:0] != 4'd0);
+  assign next_offset = frame_remainder - 4'd4;
   assign next_trailer = {frame_seconds, 2'b00, frame_nanoseconds, frame_fraction, unit, 1'(MERGE_INDEX), frame_port, 7'd0, frame_fcs_good, 16'd0};
-  assign next_trailer_rotated = 128'({next_trailer, next_trailer} >> {next_offset, 3'b000});
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
@@ -178,63 +188,119 @@ module tsi_merge_aligner #(
   end
 
   // frame registers
-  assign finish = active && left == 8'd0;
+  // The word counters load at once, the byte placement one cycle later and
+  // the rotated trailer one more cycle later, each from the queue head, which
+  // is popped only then. A frame is at least four lines long, so its first
+  // word reaches the placement after the load and its trailer after the
+  // rotation, while the previous frame's last word has already passed both.
+  assign finish = active && !streaming;
   assign frame_load = frame_valid && (!active || finish);
-
-  tsi_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (frame_load),
-    .test_enable (test_enable),
-    .gated_clk   (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
-    port <= frame_port;
-    offset <= next_offset;
-    wide <= next_offset > 4'd12;
-    empty <= 4'd0 - frame_length[3:0];
-    low <= next_low;
-    trailer <= next_trailer_rotated;
-    initial_crc <= INITIAL_CRC[32 * next_offset +: 32];
-  end
+  assign frame_pop = load_trailer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
+      streaming <= 1'b0;
+      load_data <= 1'b0;
+      load_trailer <= 1'b0;
     end else begin
       active <= frame_load || active && !finish;
+      streaming <= frame_load || streaming && !(take && left == 8'd1);
+      load_data <= frame_load;
+      load_trailer <= load_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_load) begin
-      left <= next_lines;
+      left <= frame_lines;
       first <= 1'b1;
+      port_select <= 4'b0001 << frame_port;
+      wide <= next_offset > 4'd12;
     end else begin
       left <= left - 8'(take);
       first <= first && !emit;
     end
   end
 
+  tsi_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_data),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    offset <= next_offset;
+    empty <= 4'd0 - frame_remainder;
+    low <= next_low;
+    initial_crc <= INITIAL_CRC[32 * next_offset +: 32];
+  end
+
+  tsi_clock_gate u_trailer_gate (
+    .clk         (clk),
+    .enable      (load_trailer),
+    .test_enable (test_enable),
+    .gated_clk   (trailer_clk)
+  );
+
+  always_ff @(posedge trailer_clk) begin
+    trailer <= 128'({next_trailer, next_trailer} >> {offset, 3'b000});
+  end
+
   // word position in the frame
   // left counts the words still to come after this one, so the trailer lands
-  // one word later when its 16 bytes wrap past a line end (wide).
-  assign line = line_data[port];
-  assign take = active && left != 8'd0 && line_ready[port];
+  // one word later when its 16 bytes wrap past a line end (wide). The port is
+  // kept one-hot, so each select gates only its own holding buffer's lines.
+  always_comb begin
+    line = '0;
+    for (int index = 0; index < 4; index++) begin
+      line |= {128{port_select[index]}} & line_data[index];
+    end
+  end
+
+  assign line_take = {4{streaming}} & line_ready & port_select;
+  assign take = line_take != 4'd0;
   assign emit = take || finish;
-  assign line_take = {4{take}} & (4'b0001 << port);
-  assign before_trailer = left > 8'd1 + 8'(wide);
-  assign at_trailer = left == 8'd1 + 8'(wide);
-  assign after_one = left == 8'(wide);
-  assign after_two = wide && left == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l_valid <= 1'b0;
+    end else begin
+      l_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l_first <= first;
+    l_finish <= finish;
+    l_chunk <= left >= 8'(wide);
+    l_before_trailer <= left > 8'd1 + 8'(wide);
+    l_at_trailer <= left == 8'd1 + 8'(wide);
+    l_after_one <= left == 8'(wide);
+    l_after_two <= wide && left == 8'd0;
+  end
+
+  // taken lines
+  tsi_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    l_line <= line;
+    l_previous <= l_line;
+  end
 
   // trailer insertion
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      fcs_lane[index] = after_one && !low[index] || after_two && low[index];
-      if (before_trailer || at_trailer && low[index]) begin
-        word[127 - 8 * index -: 8] = line[127 - 8 * index -: 8];
-      end else if (at_trailer || after_one && low[index]) begin
+      fcs_lane[index] = l_after_one && !low[index] || l_after_two && low[index];
+      if (l_before_trailer || l_at_trailer && low[index]) begin
+        word[127 - 8 * index -: 8] = l_line[127 - 8 * index -: 8];
+      end else if (l_at_trailer || l_after_one && low[index]) begin
         word[127 - 8 * index -: 8] = trailer[127 - 8 * index -: 8];
       end else begin
         word[127 - 8 * index -: 8] = 8'd0;
@@ -245,52 +311,48 @@ module tsi_merge_aligner #(
   // crc chunk ending at the current line, or the trailer itself
   // Rotating the stored trailer left by the offset undoes its placement, so
   // the funnel also yields the plain trailer for the last chunk.
-  tsi_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_enable),
-    .gated_clk   (line_clk)
-  );
-
-  always_ff @(posedge line_clk) begin
-    previous <= line;
-  end
-
-  assign funnel_high = after_one ? trailer : (first ? 128'd0 : previous);
-  assign funnel_low = after_one ? trailer : line;
+  assign funnel_high = l_after_one ? trailer : (l_first ? 128'd0 : l_previous);
+  assign funnel_low = l_after_one ? trailer : l_line;
   assign funnel = {funnel_high, funnel_low} << {offset, 3'b000};
 
   // stage a
   tsi_clock_gate u_a_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (l_valid),
     .test_enable (test_enable),
     .gated_clk   (a_clk)
   );
 
   always_ff @(posedge a_clk) begin
-    a_sop <= first;
-    a_eop <= finish;
-    a_empty <= finish ? empty : 4'd0;
-    a_chunk <= left >= 8'(wide);
-    a_first <= first;
-    a_after_two <= after_two;
+    a_sop <= l_first;
+    a_eop <= l_finish;
+    a_empty <= l_finish ? empty : 4'd0;
+    a_chunk <= l_chunk;
+    a_first <= l_first;
+    a_after_two <= l_after_two;
     a_word <= word;
     a_chunk_data <= funnel[255:128];
     a_fcs_lane <= fcs_lane;
     a_offset <= offset;
-    a_initial_crc <= first ? initial_crc : 32'd0;
+    a_initial_crc <= l_first ? initial_crc : 32'd0;
   end
 
   // fcs byte placement
+  // Each lane gets a one-hot choice of fcs byte, from the new crc step or
+  // from the crc register, so that stage c only ors the chosen byte into a
+  // lane that the word leaves zero.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       logic [3:0] distance;
       distance = 4'(index) - a_offset;
-      fcs_position[index] = a_fcs_lane[index] && distance < 4'd4;
-      fcs_index[index] = distance[1:0];
+      for (int part = 0; part < 4; part++) begin
+        fcs_select[index][part] = a_fcs_lane[index] && distance == 4'(part);
+      end
     end
   end
+
+  assign fcs_select_next = a_after_two ? '0 : fcs_select;
+  assign fcs_select_held = a_after_two ? fcs_select : '0;
 
   // stage b
   tsi_clock_gate u_b_gate (
@@ -306,20 +368,21 @@ module tsi_merge_aligner #(
     b_empty <= a_empty;
     b_chunk <= a_chunk;
     b_first <= a_first;
-    b_after_two <= a_after_two;
     b_word <= a_word;
     b_chunk_crc <= apply_data(a_chunk_data) ^ a_initial_crc;
-    b_fcs_position <= fcs_position;
-    b_fcs_index <= fcs_index;
+    b_fcs_select_next <= fcs_select_next;
+    b_fcs_select_held <= fcs_select_held;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      a_valid <= emit;
+      a_valid <= l_valid;
       b_valid <= a_valid;
+      word_valid <= b_valid;
     end
   end
 
@@ -328,7 +391,6 @@ module tsi_merge_aligner #(
   // are taken from the crc step of the trailer in the same cycle. Bytes that
   // wrap into one more word come from the crc register.
   assign crc_next = (b_first ? 32'd0 : apply_state(crc)) ^ b_chunk_crc;
-  assign fcs = ~(b_after_two ? crc : crc_next);
 
   always_ff @(posedge clk) begin
     if (b_valid && b_chunk) begin
@@ -338,17 +400,46 @@ module tsi_merge_aligner #(
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      word_data[127 - 8 * index -: 8] = b_word[127 - 8 * index -: 8];
-      if (b_fcs_position[index]) begin
-        word_data[127 - 8 * index -: 8] = fcs[8 * b_fcs_index[index] +: 8];
+      logic [7:0] fcs_byte;
+      fcs_byte = 8'd0;
+      for (int part = 0; part < 4; part++) begin
+        fcs_byte |= {8{b_fcs_select_next[index][part]}} & ~crc_next[8 * part +: 8];
+        fcs_byte |= {8{b_fcs_select_held[index][part]}} & ~crc[8 * part +: 8];
       end
+      fcs_word[127 - 8 * index -: 8] = b_word[127 - 8 * index -: 8] | fcs_byte;
     end
   end
 
-  assign word_valid = b_valid;
-  assign word_sop = b_sop;
-  assign word_eop = b_eop;
-  assign word_empty = b_empty;
-  assign busy = active || a_valid || b_valid;
+  // output word
+  // The word is registered once more before it spreads to the sixteen fifo
+  // entries and the bypass, to keep that fanout out of the crc path.
+  tsi_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_sop <= b_sop;
+    word_eop <= b_eop;
+    word_empty <= b_empty;
+    word_data <= fcs_word;
+  end
+
+  assign busy = active || l_valid || a_valid || b_valid || word_valid;
+
+  // checks
+  // The flag starts clear and serves the assertions only, which synthesis
+  // removes with it. It keeps them quiet until the first reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  streaming_flag: assert property (@(posedge clk) disable iff (reset || !reset_seen) streaming == (active && left != 8'd0));
 
 endmodule

@@ -20,14 +20,20 @@ module tsi_merge_egress (
 
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
-  logic [4:0] read_pointer_next;
+  logic [15:0] read_select;
+  logic [133:0] head_word;
+  logic pointer_parity;
+  logic idle;
+  logic offered_eop;
   logic [133:0] entry [16];
   logic [133:0] word;
   logic [133:0] next_word;
   logic [127:0] next_data;
-  logic load;
+  logic [6:0] next_flags;
   logic offered;
-  logic advance;
+  logic opening;
+  logic ready_seen;
+  logic ending_seen;
   logic from_bypass;
   logic from_entry;
   logic output_clk;
@@ -56,59 +62,75 @@ module tsi_merge_egress (
     assign entry[index] = stored;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 5'(word_valid);
+    end
+  end
+
   // read side and bypass
-  // agg_ready arrives late in the cycle, so it only selects between values
-  // formed from registers: the gate enable of the output data and the step
-  // of the read pointer.
+  // agg_ready arrives late, so it drives only one flop and the enable of the
+  // output clock gate, which also clocks the read pointer. Synthesis then has
+  // no logic after agg_ready to restructure.
   assign empty = write_pointer == read_pointer;
-  assign read_pointer_next = read_pointer + 5'd1;
-  assign load = !agg_valid || agg_ready;
   assign offered = !empty || word_valid;
-  assign advance = load && offered;
-  assign next_word = empty ? word : entry[read_pointer[3:0]];
+  assign opening = idle || reset;
+
+  // The read pointer is also kept one-hot, to select the head entry with an
+  // and-or tree instead of a multiplexer on four binary selects.
+  always_comb begin
+    head_word = '0;
+    for (int index = 0; index < 16; index++) begin
+      head_word |= {134{read_select[index]}} & entry[index];
+    end
+  end
+
+  assign next_word = empty ? word : head_word;
+  assign next_flags = reset || !offered ? 7'd0 : {1'b1, next_word[133:128]};
 
   // The data flops load zeros in reset and whenever no word is offered, so
   // agg_data is zero while agg_valid is low. The selects come from registers
   // and replace the bypass multiplexer, to keep the late word path short.
   assign from_bypass = empty && word_valid && !reset;
   assign from_entry = !empty && !reset;
-  assign next_data = {128{from_bypass}} & word_data | {128{from_entry}} & entry[read_pointer[3:0]][127:0];
+  assign next_data = {128{from_bypass}} & word_data | {128{from_entry}} & head_word[127:0];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      agg_valid <= 1'b0;
-      agg_sop <= 1'b0;
-      agg_eop <= 1'b0;
-      agg_empty <= '0;
-      moved <= 1'b0;
-      frame_sent <= 1'b0;
-    end else begin
-      write_pointer <= write_pointer + 5'(word_valid);
-      read_pointer <= advance ? read_pointer_next : read_pointer;
-      moved <= advance;
-      frame_sent <= agg_valid && agg_ready && agg_eop;
-      if (load) begin
-        agg_valid <= offered;
-        agg_sop <= offered && next_word[133];
-        agg_eop <= offered && next_word[132];
-        agg_empty <= offered ? next_word[131:128] : 4'd0;
-      end
-    end
-  end
-
-  // output data
+  // output flops and read pointer
   tsi_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load || reset),
+    .enable      (agg_ready || opening),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
+    read_pointer <= reset ? 5'd0 : read_pointer + 5'(offered);
+    read_select <= reset ? 16'd1 : offered ? {read_select[14:0], read_select[15]} : read_select;
+    {agg_valid, agg_sop, agg_eop, agg_empty} <= next_flags;
     agg_data <= next_data;
   end
+
+  // Internal copies of the valid and eop flags keep the port flops free to
+  // sit at their pins.
+  always_ff @(posedge output_clk) begin
+    idle <= !next_flags[6];
+    offered_eop <= next_flags[6] && next_flags[4];
+  end
+
+  // moves and sent frames
+  // The read pointer steps by one for each word that moves into the output
+  // flops, so a change of its lowest bit marks a move. A frame counts as sent
+  // one cycle after its eop word was offered with agg_ready high.
+  always_ff @(posedge clk) begin
+    pointer_parity <= read_pointer[0] && !reset;
+    ready_seen <= agg_ready;
+    ending_seen <= offered_eop && !reset;
+  end
+
+  assign moved = read_pointer[0] != pointer_parity;
+  assign frame_sent = ready_seen && ending_seen;
 
   // checks
   // The flag starts clear and serves the assertions only, which synthesis
@@ -119,6 +141,8 @@ module tsi_merge_egress (
     end
   end
 
+  select_match: assert property (@(posedge clk) disable iff (reset || !reset_seen) read_select == 16'd1 << read_pointer[3:0]);
+  copies_match: assert property (@(posedge clk) disable iff (reset || !reset_seen) idle == !agg_valid && offered_eop == (agg_valid && agg_eop));
   no_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(word_valid && write_pointer - read_pointer == 5'd16));
 
 endmodule

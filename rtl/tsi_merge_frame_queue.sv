@@ -42,14 +42,15 @@ module tsi_merge_frame_queue #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(push);
       read_pointer <= read_pointer + 2'(pop);
       count <= count + 3'(push) - 3'(pop);
+      head_valid <= push || count > 3'd1 || count == 3'd1 && !pop;
     end
   end
 
-  assign head_valid = count != 3'd0;
   assign head_data = entry[read_pointer];
 
   // checks
@@ -64,6 +65,7 @@ module tsi_merge_frame_queue #(
   // No full flag is needed. Every entry but the newest has issued all its
   // reads and holds at least five egress credits, so 16 credits leave room
   // for four entries at most.
+  valid_flag: assert property (@(posedge clk) disable iff (reset || !reset_seen) head_valid == (count != 3'd0));
   no_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(push && count == 3'd4));
 
 endmodule

@@ -40,15 +40,16 @@ module tsi_merge_holding (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(write);
       read_pointer <= read_pointer + 2'(take);
       count <= count + 3'(write) - 3'(take);
+      ready <= write || count > 3'd1 || count == 3'd1 && !take;
     end
   end
 
   assign line = entry[read_pointer];
-  assign ready = count != 3'd0;
 
   // checks
   // The flag starts clear and serves the assertions only, which synthesis
@@ -61,6 +62,7 @@ module tsi_merge_holding (
 
   // a full buffer has no read outstanding, so a write to it is a credit fault
   no_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write && count == 3'd4));
+  ready_flag: assert property (@(posedge clk) disable iff (reset || !reset_seen) ready == (count != 3'd0));
   no_underflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(take && count == 3'd0));
 
 endmodule

@@ -79,6 +79,23 @@ module tsi_registers
   localparam int OFFSET = 0;
   localparam int PORT_COUNT = 6;
 
+  logic access_in;
+  logic [11:0] address_in;
+  logic write_in;
+  logic [31:0] write_data_in;
+  logic decoded_valid;
+  logic select_valid;
+  logic [31:0] data;
+  logic decoded_error;
+  logic [1:0] decoded_group;
+  logic [GLOBAL_COUNT-1:0] global_select;
+  logic [2:0] port_index_held;
+  logic merge_index_held;
+  logic [31:0] global_value_selected;
+  logic [GLOBAL_COUNT-1:0] global_write_next;
+  logic [GLOBAL_COUNT-1:0] global_read_next;
+  logic [8*PORT_COUNT-1:0] port_write_next;
+  logic [1:0] merge_write_next;
   logic global_hit;
   logic port_hit;
   logic merge_hit;
@@ -113,10 +130,8 @@ module tsi_registers
   wire [31:0] global_values [32];
   wire [31:0] port_values [64];
   wire [31:0] merge_values [2];
-  logic [31:0] global_selected;
-  logic [31:0] port_selected;
-  logic [31:0] merge_selected;
-  logic stage_valid;
+  logic [7:0][31:0] port_selected_each;
+  logic [7:0] stage_port_select;
   logic stage_error;
   logic [1:0] stage_group;
   logic [31:0] stage_global;
@@ -124,96 +139,149 @@ module tsi_registers
   logic [31:0] stage_merge;
   logic [31:0] stage_selected;
 
+  // the request is copied beside the register file, decoded, and the strobes
+  // and data are registered again before they fan out
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_in <= 1'b0;
+      decoded_valid <= 1'b0;
+    end else begin
+      access_in <= access;
+      decoded_valid <= access_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      address_in <= address;
+      write_in <= write;
+      write_data_in <= write_data;
+    end
+  end
+
   // address decode
-  assign global_index = address[6:2];
-  assign port_index = address[7:5];
-  assign port_register = address[4:2];
-  assign merge_index = address[5];
-  assign global_hit = (address[11:7] == 5'd0) & (global_index < 5'(GLOBAL_COUNT));
-  assign port_hit = (address[11:8] == 4'd1) & (port_register < 3'(PORT_COUNT));
-  assign merge_hit = (address[11:8] == 4'd2) & (address[7:6] == 2'd0) & (address[4:2] == 3'd0);
+  assign global_index = address_in[6:2];
+  assign port_index = address_in[7:5];
+  assign port_register = address_in[4:2];
+  assign merge_index = address_in[5];
+  assign global_hit = (address_in[11:7] == 5'd0) & (global_index < 5'(GLOBAL_COUNT));
+  assign port_hit = (address_in[11:8] == 4'd1) & (port_register < 3'(PORT_COUNT));
+  assign merge_hit = (address_in[11:8] == 4'd2) & (address_in[7:6] == 2'd0) & (address_in[4:2] == 3'd0);
 
   // steps beyond 999,999,000 ns and offsets or loads of a second or more are refused
-  assign step_too_large = write_data[31] ? (write_data < MINUS_STEP_LIMIT) : (write_data > STEP_LIMIT);
-  assign offset_too_large = write_data[31] ? (write_data <= MINUS_SECOND_NS) : (write_data >= SECOND_NS);
-  assign load_too_large = write_data >= SECOND_NS;
-  assign value_error = write & ((global_hit & (global_index == 5'(STEP)) & step_too_large)
-                              | (global_hit & (global_index == 5'(LOAD_NS)) & load_too_large)
-                              | (port_hit & (port_register == 3'(OFFSET)) & offset_too_large));
+  assign step_too_large = write_data_in[31] ? (write_data_in < MINUS_STEP_LIMIT) : (write_data_in > STEP_LIMIT);
+  assign offset_too_large = write_data_in[31] ? (write_data_in <= MINUS_SECOND_NS) : (write_data_in >= SECOND_NS);
+  assign load_too_large = write_data_in >= SECOND_NS;
+  assign value_error = write_in & ((global_hit & (global_index == 5'(STEP)) & step_too_large)
+                                 | (global_hit & (global_index == 5'(LOAD_NS)) & load_too_large)
+                                 | (port_hit & (port_register == 3'(OFFSET)) & offset_too_large));
   assign access_error = ~(global_hit | port_hit | merge_hit) | value_error;
-  assign write_now = access & write & ~access_error;
-  assign read_now = access & ~write & ~access_error;
+  assign write_now = access_in & write_in & ~access_error;
+  assign read_now = access_in & ~write_in & ~access_error;
 
   for (genvar i = 0; i < GLOBAL_COUNT; i++) begin : gen_global_decode
-    assign global_write[i] = write_now & global_hit & (global_index == 5'(i));
-    assign global_read[i] = read_now & global_hit & (global_index == 5'(i));
+    assign global_write_next[i] = write_now & global_hit & (global_index == 5'(i));
+    assign global_read_next[i] = read_now & global_hit & (global_index == 5'(i));
   end
 
   for (genvar p = 0; p < 8; p++) begin : gen_port_decode
     for (genvar r = 0; r < PORT_COUNT; r++) begin : gen_register
-      assign port_write[PORT_COUNT * p + r] = write_now & port_hit & (port_index == 3'(p)) & (port_register == 3'(r));
+      assign port_write_next[PORT_COUNT * p + r] = write_now & port_hit & (port_index == 3'(p)) & (port_register == 3'(r));
     end
   end
 
   for (genvar m = 0; m < 2; m++) begin : gen_merge_decode
-    assign merge_write[m] = write_now & merge_hit & (merge_index == 1'(m));
+    assign merge_write_next[m] = write_now & merge_hit & (merge_index == 1'(m));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      global_write <= '0;
+      global_read <= '0;
+      port_write <= '0;
+      merge_write <= '0;
+    end else begin
+      global_write <= global_write_next;
+      global_read <= global_read_next;
+      port_write <= port_write_next;
+      merge_write <= merge_write_next;
+    end
+  end
+
+  // one-hot read selects, so that no index bit fans out over the whole read mux
+  for (genvar i = 0; i < GLOBAL_COUNT; i++) begin : gen_global_select
+    always_ff @(posedge clk) begin
+      if (access_in) begin
+        global_select[i] <= global_index == 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_in) begin
+      data <= write_data_in;
+      decoded_error <= access_error;
+      decoded_group <= {merge_hit, port_hit};
+      port_index_held <= port_index;
+      merge_index_held <= merge_index;
+    end
   end
 
   // control registers, each behind its own clock gate
   tsi_gated_register #(.WIDTH(5)) u_unit (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[UNIT]),
-    .reset_value (5'd0), .d (write_data[4:0]), .q (unit)
+    .reset_value (5'd0), .d (data[4:0]), .q (unit)
   );
 
   tsi_gated_register #(.WIDTH(1)) u_rate_select (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[RATE_CTRL]),
-    .reset_value (rate_strap), .d (write_data[0]), .q (rate_select)
+    .reset_value (rate_strap), .d (data[0]), .q (rate_select)
   );
 
   tsi_gated_register #(.WIDTH(8)) u_inc25_ns (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[INC25_NS]),
-    .reset_value (8'h00), .d (write_data[7:0]), .q (inc25_ns)
+    .reset_value (8'h00), .d (data[7:0]), .q (inc25_ns)
   );
 
   tsi_gated_register #(.WIDTH(32)) u_inc25_fraction (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[INC25_FRAC]),
-    .reset_value (32'hDA74_0DA7), .d (write_data), .q (inc25_fraction)
+    .reset_value (32'hDA74_0DA7), .d (data), .q (inc25_fraction)
   );
 
   tsi_gated_register #(.WIDTH(8)) u_inc10_ns (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[INC10_NS]),
-    .reset_value (8'h01), .d (write_data[7:0]), .q (inc10_ns)
+    .reset_value (8'h01), .d (data[7:0]), .q (inc10_ns)
   );
 
   tsi_gated_register #(.WIDTH(32)) u_inc10_fraction (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[INC10_FRAC]),
-    .reset_value (32'h9999_999A), .d (write_data), .q (inc10_fraction)
+    .reset_value (32'h9999_999A), .d (data), .q (inc10_fraction)
   );
 
   tsi_gated_register #(.WIDTH(31)) u_step (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[STEP]),
-    .reset_value (31'd0), .d (write_data[30:0]), .q (step_ns)
+    .reset_value (31'd0), .d (data[30:0]), .q (step_ns)
   );
 
   tsi_gated_register #(.WIDTH(32)) u_load_seconds_low (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[LOAD_SEC_LO]),
-    .reset_value (32'd0), .d (write_data), .q (load_seconds[31:0])
+    .reset_value (32'd0), .d (data), .q (load_seconds[31:0])
   );
 
   tsi_gated_register #(.WIDTH(16)) u_load_seconds_high (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[LOAD_SEC_HI]),
-    .reset_value (16'd0), .d (write_data[15:0]), .q (load_seconds[47:32])
+    .reset_value (16'd0), .d (data[15:0]), .q (load_seconds[47:32])
   );
 
   tsi_gated_register #(.WIDTH(32)) u_load_fraction (
     .clk (clk), .reset (reset), .test_enable (test_enable), .enable (global_write[LOAD_FRAC]),
-    .reset_value (32'd0), .d (write_data), .q (load_fraction)
+    .reset_value (32'd0), .d (data), .q (load_fraction)
   );
 
   for (genvar p = 0; p < 8; p++) begin : gen_offset
     tsi_gated_register #(.WIDTH(31)) u_offset (
       .clk (clk), .reset (reset), .test_enable (test_enable), .enable (port_write[PORT_COUNT * p + OFFSET]),
-      .reset_value (31'd0), .d (write_data[30:0]), .q (offset[p])
+      .reset_value (31'd0), .d (data[30:0]), .q (offset[p])
     );
   end
 
@@ -230,7 +298,7 @@ module tsi_registers
 
   assign arm_seconds = load_seconds;
   assign arm_fraction = load_fraction;
-  assign arm_nanoseconds = write_data[29:0];
+  assign arm_nanoseconds = data[29:0];
 
   // status flags, where an event wins over a clear in the same cycle
   always_ff @(posedge clk) begin
@@ -239,8 +307,8 @@ module tsi_registers
       load_ignored_flag <= 1'b0;
       pps_arrived <= 1'b0;
     end else begin
-      load_done_flag <= load_done | (load_done_flag & ~(global_write[TIME_STATUS] & write_data[1]));
-      load_ignored_flag <= load_ignored | (load_ignored_flag & ~(global_write[TIME_STATUS] & write_data[2]));
+      load_done_flag <= load_done | (load_done_flag & ~(global_write[TIME_STATUS] & data[1]));
+      load_ignored_flag <= load_ignored | (load_ignored_flag & ~(global_write[TIME_STATUS] & data[2]));
       pps_arrived <= capture_valid | (pps_arrived & ~global_read[PPS_STATUS]);
     end
   end
@@ -259,23 +327,41 @@ module tsi_registers
   );
 
   // counters, cleared by a write and counting an event of the same cycle
+  // the events are registered again here, since their sources sit across the die
   for (genvar p = 0; p < 8; p++) begin : gen_port_counters
     logic [9:0] events;
 
-    assign events = {count_drop_length[p], 1'b0, count_drop_buffer[p], 1'b0, count_drop_queue[p],
-                     1'b0, count_fcs_error[p], 1'b0, count_frame[p]};
+    always_ff @(posedge clk) begin
+      events <= {count_drop_length[p], 1'b0, count_drop_buffer[p], 1'b0, count_drop_queue[p],
+                 1'b0, count_fcs_error[p], 1'b0, count_frame[p]};
+    end
 
+    // each counter carries from its lower half into its upper half a cycle
+    // later, and a read adds a carry still on its way
     for (genvar c = 0; c < 5; c++) begin : gen_counter
+      logic [15:0] low;
+      logic [15:0] high;
+      logic carry;
+      logic clear;
+      logic [16:0] low_sum;
       logic [31:0] value;
+
+      assign clear = port_write[PORT_COUNT * p + c + 1];
+      assign low_sum = {1'b0, clear ? 16'd0 : low} + {15'd0, events[2 * c +: 2]};
 
       always_ff @(posedge clk) begin
         if (reset) begin
-          value <= 32'd0;
+          low <= 16'd0;
+          high <= 16'd0;
+          carry <= 1'b0;
         end else begin
-          value <= (port_write[PORT_COUNT * p + c + 1] ? 32'd0 : value) + {30'd0, events[2 * c +: 2]};
+          low <= low_sum[15:0];
+          carry <= low_sum[16];
+          high <= clear ? 16'd0 : high + {15'd0, carry};
         end
       end
 
+      assign value = {high + {15'd0, carry}, low};
       assign port_values[8 * p + c + 1] = value;
     end
 
@@ -285,13 +371,23 @@ module tsi_registers
   end
 
   for (genvar m = 0; m < 2; m++) begin : gen_merge_counters
+    logic sent;
     logic [31:0] value;
+    logic [31:0] base;
+    logic [63:0] sum;
+
+    always_ff @(posedge clk) begin
+      sent <= count_frame_out[m];
+    end
+
+    assign base = merge_write[m] ? 32'd0 : value;
+    assign sum = fast_add({32'd0, base}, 64'd0, sent);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         value <= 32'd0;
       end else begin
-        value <= (merge_write[m] ? 32'd0 : value) + {31'd0, count_frame_out[m]};
+        value <= sum[31:0];
       end
     end
 
@@ -327,26 +423,71 @@ module tsi_registers
     assign global_values[i] = 32'd0;
   end
 
-  assign global_selected = global_values[global_index];
-  assign port_selected = port_values[{port_index, port_register}];
-  assign merge_selected = merge_values[merge_index];
+  // read in three stages: a value of each port and of each group, the group, the response
+  for (genvar p = 0; p < 8; p++) begin : gen_port_select
+    logic [PORT_COUNT-1:0] register_select;
+    logic [31:0] value_selected;
+    logic [31:0] selected;
 
-  // read in two stages
+    for (genvar r = 0; r < PORT_COUNT; r++) begin : gen_register_select
+      always_ff @(posedge clk) begin
+        if (access_in) begin
+          register_select[r] <= port_register == 3'(r);
+        end
+      end
+    end
+
+    always_comb begin
+      value_selected = '0;
+      for (int r = 0; r < PORT_COUNT; r++) begin
+        value_selected = value_selected | (port_values[8 * p + r] & {32{register_select[r]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (decoded_valid) begin
+        selected <= value_selected;
+      end
+    end
+
+    assign port_selected_each[p] = selected;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      stage_valid <= access;
-      done <= stage_valid;
+    if (decoded_valid) begin
+      stage_error <= decoded_error;
+      stage_group <= decoded_group;
+      for (int p = 0; p < 8; p++) begin
+        stage_port_select[p] <= port_index_held == 3'(p);
+      end
+      stage_global <= global_value_selected;
+      stage_merge <= merge_values[merge_index_held];
     end
   end
 
-  tsi_gated_register #(.WIDTH(99)) u_stage (
-    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (access),
-    .reset_value (99'd0), .d ({access_error, merge_hit, port_hit, global_selected, port_selected, merge_selected}),
-    .q ({stage_error, stage_group, stage_global, stage_port, stage_merge})
-  );
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      select_valid <= decoded_valid;
+      done <= select_valid;
+    end
+  end
+
+  always_comb begin
+    global_value_selected = '0;
+    for (int i = 0; i < GLOBAL_COUNT; i++) begin
+      global_value_selected = global_value_selected | (global_values[i] & {32{global_select[i]}});
+    end
+  end
+
+  always_comb begin
+    stage_port = '0;
+    for (int p = 0; p < 8; p++) begin
+      stage_port = stage_port | (port_selected_each[p] & {32{stage_port_select[p]}});
+    end
+  end
 
   always_comb begin
     case (stage_group)
@@ -357,7 +498,7 @@ module tsi_registers
   end
 
   tsi_gated_register #(.WIDTH(33)) u_response (
-    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (stage_valid),
+    .clk (clk), .reset (1'b0), .test_enable (test_enable), .enable (select_valid),
     .reset_value (33'd0), .d ({stage_error, stage_selected}), .q ({error, read_data})
   );
 

@@ -3,6 +3,7 @@ module tsi_reset_sync #(
 ) (
   input  logic clk,
   input  logic reset_n_in,
+  input  logic release_in,
   input  logic test_mode,
   output logic reset_n_out
 );
@@ -12,7 +13,7 @@ module tsi_reset_sync #(
 
   // QN is the inverse of the sampled D, so the stages alternate between a
   // clear (QN = 1) and a preset (QN = 0) and no inverter sits between them
-  assign stage_d = {stage_qn[STAGES-2:0], 1'b1};
+  assign stage_d = {stage_qn[STAGES-2:0], release_in};
 
   for (genvar i = 0; i < STAGES; i++) begin : gen_stage
     if (i % 2 == 0) begin : gen_clear
