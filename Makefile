@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad early ci bench signoff views clean-flow
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad early ci bench signoff views clean-flow picture
 
 all: place
 
@@ -86,6 +86,7 @@ early: $(BUILD)/7_stitch.odb
 	signoff run signoff/tarsier_tsi.toml --early $(BUILD)/7_stitch.odb --out build/signoff-early
 
 ci: bench ci-flow check-floorplan-bad early
+	@echo "ci: 4 passed, 0 failed"
 
 bench:
 	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,mutants --out build/signoff-bench
@@ -100,3 +101,9 @@ views:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# layout picture, committed as runs/layout.png
+PYTHON_EXE ?= /opt/eda/bin/python
+picture: $(BUILD)/8_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -db $(BUILD)/8_place.odb scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/boxes.txt runs/layout.png
