@@ -36,7 +36,7 @@ Plan review
      - A core reset alone in a 10G deployment returned the rate select to 25G and moved the MAC's clock under traffic.
      - high
      - The static input ``rate_strap`` gives the reset value, and during a core reset the switch requests the strap's branch through its normal sequence.
-     - ``resets`` (core reset alone with ``rate_strap`` 1)
+     - ``time10`` (core reset alone with ``rate_strap`` 1)
    * - R4
      - A read that meets a write is retried, pushes the trailer word of frame A into the cycle of frame B's first line, and B's line is lost; two line writes can also come in consecutive cycles.
      - high
@@ -71,7 +71,7 @@ Plan review
      - The switch flops and the reset synchronizers run on the references or need an asynchronous clear, so not every flop can be a scan flop.
      - medium
      - They are listed as non-scan in the specification (Test) and left out of the chains and their balance.
-     - scan shift simulation; chain-length check (planned with the stitched netlist)
+     - floorplan check (chains, place-3); scan shift simulation (planned)
    * - R11
      - The first band widths left 1.1 um of a 174 um core for the SRAM halos.
      - medium
@@ -123,8 +123,8 @@ Second review of the plan
    * - C5
      - The moment at which the next frame is chosen was open, so a frame chosen early could go ahead of a later-committed frame with an earlier stamp.
      - medium
-     - The choice is taken at the current frame's last read, from the heads as they stood two cycles earlier; the interface manual gives the bound that the testbench checks.
-     - ``order``
+     - The choice is taken at the current frame's last read, from the heads as they stood three cycles earlier; the interface manual gives the bound that the testbench checks.
+     - ``all_ports`` and ``collisions`` (order rule checked on every frame)
 
 Review of the specification
 ---------------------------
@@ -152,7 +152,7 @@ Review of the specification
      - A core reset in the middle of a switch to 10G turned the select back while the 10G first stage held its request, both enables were high together, and a 40 ps low phase followed.
      - medium
      - A branch's request waits for both synchronizer stages of the other branch to be low.
-     - ``resets`` (core reset in a switch); rate-switch netlist simulation
+     - ``rate_switch`` and ``time10`` (core resets across switches); rate-switch netlist simulation (planned)
    * - S4
      - A step of +999,999,999 ns at 999,999,999 ns leaves no candidate of the three in range.
      - medium
@@ -162,7 +162,7 @@ Review of the specification
      - After a negative step, a port's later frame has an earlier stamp than its own older frame, which must still go first, so the order rule contradicted commit order.
      - medium
      - The rule is stated for the oldest unsent frame of each port, and a port's frames keep commit order.
-     - ``order``
+     - ``all_ports`` and ``collisions`` (order rule checked on every frame)
    * - S6
      - Two synchronizer stages and one distribution stage put the first counted cycle after the third edge, against the fourth in the interface manual.
      - medium
@@ -192,7 +192,7 @@ Review of the specification
      - Outcomes were missing for a ``LOAD_NS`` write meeting a load edge, a W1C meeting its event, a selection meeting a ``sop`` check, and a ``UNIT`` write with frames in flight.
      - medium
      - A row for each in the interface manual (Requests that meet).
-     - ``time``; ``registers``
+     - ``time``; ``ahb``
    * - S12
      - A frame dropped for a full queue and then cut by a ``sop`` could be counted twice.
      - low
@@ -202,12 +202,12 @@ Review of the specification
      - ``RATE_STATUS`` had no reset value.
      - low
      - Bit 0 follows ``rate_strap`` and bit 1 is 0.
-     - ``resets``; four-state simulation
+     - ``resets``; four-state simulation (planned)
    * - S14
      - In shift mode a chain from the small ``hclk`` tree into the core tree sees about 270 ps of skew with no lockup latch.
      - low
      - A lockup latch at every crossing between the two trees, in either direction.
-     - scan shift simulation; chain check
+     - scan shift simulation (planned); the stitching puts one latch at the single crossing of each chain
    * - S15
      - The SRAM crossing was said to use M5 and above, but M5 and M7 run north-south in ASAP7.
      - low

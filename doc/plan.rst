@@ -68,10 +68,13 @@ fall in consecutive cycles at the end of a frame.
 At the frame's last line the descriptor is committed to the queue. The queue
 is a ring of ``DESC_DEPTH`` entries of 107 bits (48 seconds, 30 nanoseconds,
 16 fraction, 12 length and 1 FCS status); each entry is written through its
-own clock gate. An entry is freed when the merge selects its frame.
+own clock gate. An entry is reserved at the frame's ``sop`` and freed when the
+merge selects its frame, or at once when the frame is dropped.
 
-The merge keeps the earliest of its four queue heads in a two-stage
-comparison tree (seconds, nanoseconds, fraction, lower port on a tie). The
+The merge registers the four queue heads at its inputs, because the queues
+sit in the central band, and keeps the earliest of them in a two-stage
+comparison (seconds, nanoseconds, fraction, lower port on a tie). A popped
+port is masked while its stale head is still in the comparison. The
 choice is taken when the current frame's last read is issued, so the next
 frame's first read follows in the next cycle with no idle cycle, and a frame
 that commits while a long frame streams still competes until that cut-off.
