@@ -1514,6 +1514,42 @@ module tarsier_tsi_tb;
                      time_text(model.clock.at_ps(load_edge_ps)), units_to_ps(error)));
   endtask
 
+  // twice the difference is an odd number of increments, within the rounding of the last fraction bit
+  function automatic bit odd_half_increments(tdiff_t difference, tval_t increment);
+    tdiff_t twice;
+    tdiff_t step;
+    tdiff_t count;
+    tdiff_t rest;
+    twice = difference * 2;
+    step = tdiff_t'(increment);
+    count = (twice >= 0 ? twice + step / 2 : twice - step / 2) / step;
+    rest = twice - count * step;
+    return count[0] && rest <= 4 && rest >= -4;
+  endfunction
+
+  // a load adds 2.5 increments to the armed value, so the locked counter is the armed value plus an odd
+  // number of half increments
+  function automatic void check_load_exact(tval_t value);
+    tval_t now_value;
+    if (!model.clock.locked)
+      return;
+    now_value = model.clock.at_cycle(core_cycle);
+    if (!odd_half_increments(time_diff(now_value, value), model.clock.increment))
+      fail($sformatf("load of %s: counter %s in cycle %0d is not the armed value plus 2.5 and whole increments",
+                     time_text(value), time_text(now_value), core_cycle));
+  endfunction
+
+  // a capture is the counter of some cycle less 2.5 increments
+  function automatic void check_capture_exact(tval_t capture, string what);
+    tval_t now_value;
+    if (!model.clock.locked)
+      return;
+    now_value = model.clock.at_cycle(core_cycle);
+    if (!odd_half_increments(time_diff(now_value, capture), model.clock.increment))
+      fail($sformatf("%s %s is not the counter of a cycle less 2.5 increments (counter %s in cycle %0d)", what,
+                     time_text(capture), time_text(now_value), core_cycle));
+  endfunction
+
   task automatic step_time(longint ns);
     write_reg(REG_STEP, 32'(ns));
     #(100000);
@@ -1840,7 +1876,7 @@ module tarsier_tsi_tb;
     write_reg(REG_UNIT, 32'(random_unit()));
     set_throttle(0);
 
-    // queue full on port 0 and buffer full on port 4, with the merges stopped
+    // queue full on port 0 and buffer full on ports 1 and 4, with the merges stopped
     set_ready(0, READY_LOW);
     set_ready(1, READY_LOW);
     void'(send(0, MAX_LENGTH, 1, PATTERN_FULL, 12));
@@ -1859,6 +1895,14 @@ module tarsier_tsi_tb;
     frame.planned = FATE_DROP_BUFFER;
     frame = send(4, MAX_LENGTH, 1, PATTERN_FULL, 12);
     frame.planned = FATE_DROP_BUFFER;
+    wait_lanes();
+
+    // port 1 starts once merge 0 holds the long frame of port 0, whose queue stays full
+    void'(send(1, 1024, 1, PATTERN_FULL, 12));
+    void'(send(1, MAX_LENGTH, 1, PATTERN_FULL, 12));
+    frame = send(1, MAX_LENGTH, 1, PATTERN_FULL, 12);
+    frame.planned = FATE_DROP_BUFFER;
+    void'(send(1, 300, 1, PATTERN_FULL, 12));
     wait_lanes();
     wait_cycles(200);
 
@@ -2140,6 +2184,7 @@ module tarsier_tsi_tb;
 
     load_races();
     pps_with_load(3);
+    carry_loads_and_captures(1);
   endtask
 
   // a pin edge that takes effect near the core cycle of an access is placed at the bridge delay less
@@ -2313,6 +2358,61 @@ module tarsier_tsi_tb;
     end
   endtask
 
+  // loads with long carries, then loads that put the counter 3 units past 2^29 ns in a known cycle and
+  // 1PPS edges up to a cycle before it, so that the capture borrows through every nanosecond bit
+  task automatic carry_loads_and_captures(int port);
+    tval_t       armed;
+    tval_t       boundary;
+    tval_t       capture;
+    tdiff_t      distance;
+    logic [31:0] status;
+    longint      lead;
+    longint      target;
+    longint      edge_ps;
+
+    for (int i = 0; i < 4; i++) begin
+      case (i)
+        0: armed = time_make(48'({$urandom, $urandom}), 32'($urandom_range(999_999_999, 0)), $urandom);
+        1: armed = time_make(48'($urandom), 32'($urandom_range(900, 0)) * 32'h10_0000 + 32'h000F_FFFF, 32'hFFFF_FFFF);
+        2: armed = time_make(48'h0000_FFFF_FFFF, 32'd999_999_999, 32'hFFFF_FF00 | 32'($urandom_range(255, 0)));
+        default: armed = time_make(48'($urandom), 32'h1FFF_FFFF, $urandom | 32'hFFFF_0000);
+      endcase
+      arm_load(armed);
+      load_edge_at($time + $urandom_range(20000, 5000));
+      #(30000);
+      check_load(armed, (port + i) % PORTS);
+      check_load_exact(armed);
+      write_reg(REG_TIME_STATUS, 32'h2);
+      time_loaded = 0;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      lead = 8_000_000 / core_period();
+      boundary = time_make(48'($urandom), 32'h2000_0000, 32'd3);
+      armed = time_sub(boundary, (model.clock.increment * tval_t'(2 * lead + 5)) / 2);
+      arm_load(armed);
+      load_edge_at($time + $urandom_range(20000, 5000));
+      #(30000);
+      check_load(armed, (port + i) % PORTS);
+      check_load_exact(armed);
+      write_reg(REG_TIME_STATUS, 32'h2);
+      time_loaded = 0;
+      distance = time_diff(boundary, model.clock.at_cycle(core_cycle));
+      target = core_cycle + longint'((distance + tdiff_t'(model.clock.increment) - 1) / tdiff_t'(model.clock.increment));
+      if (distance <= 0 || edge_time(target) - 3 * core_period() <= $time) begin
+        fail("testbench: the counter passed 2^29 ns before the 1PPS edge could be placed");
+        return;
+      end
+      pps_edge_at(edge_time(target) - core_period() + longint'(i) * core_period() / 3, edge_ps);
+      #(30000);
+      read_pps(status, capture);
+      if (status[1:0] != 2'b01)
+        fail($sformatf("PPS_STATUS %0h after a 1PPS edge near 2^29 ns", status));
+      check_capture(capture, edge_ps, model.clock, "1PPS capture near 2^29 ns");
+      check_capture_exact(capture, "1PPS capture near 2^29 ns");
+    end
+  endtask
+
   // 10G deployment: traffic, 1PPS at random phases, and a core reset that keeps the 10G clock
   task automatic test_time10();
     tval_t  value;
@@ -2349,6 +2449,7 @@ module tarsier_tsi_tb;
     drain();
     read_time(value, first, last);
     pps_check_random(4);
+    carry_loads_and_captures(3);
 
     // core resets across switches to 25G and back
     bridge_delay(delay_ps);
