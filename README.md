@@ -20,9 +20,11 @@ that synthesis left without a unit name light grey.
 
 ## Targets and results
 
-Figures come from commit 922603e: the testbench through `signoff run
---only lock,design,bench,coverage,mutants` and the flow run place-3
-(`runs/README.rst`).
+Figures come from commit 922603e (RTL and flow) with the testbench of the
+next commits: the testbench through `signoff run --only
+lock,design,bench,coverage,mutants` and the flow run place-3
+(`runs/README.rst`). Coverage was measured before the last testbench
+change, which only added checks.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -36,7 +38,7 @@ Figures come from commit 922603e: the testbench through `signoff run
 | Line rate, 64-byte frames on all ports | 100% | 100% | bench `workload`, figure line_rate_pct |
 | Time error after a rate switch | at most 2000 ps | 479 ps | bench `rate_switch`, figure switch_time_error_ps |
 | Coverage | 90% of lines and branches | 99.65% lines, 98.9% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants |
 | Core skew and insertion | 80 ps, 420 ps | not built | |
 | Hold at FF, routing, IR drop, DRC, LVS | as the specification | not run | |
 | Shortest core clock phase in a switch | 427 ps | not run | |
@@ -54,7 +56,6 @@ Open:
 - The design is about twice the 52,000 cells of the requirement. The depth
   of the descriptor queues is at its minimum of 4, and the storage that the
   merges and queues need sets the size (`runs/first_synthesis.rst`).
-- Mutants: 25 of 30 caught where 26 are needed (`signoff/pending`).
 - Clock tree, routing, GDS, hand-off views and the whole sign-off have not
   been run, so nothing is signed off. `make signoff` runs the whole check on
   what exists and fails for want of a routed database, and `make views`
