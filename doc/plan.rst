@@ -44,9 +44,9 @@ Units
    * - ``tsi_clock_switch``
      - 1
      - glitch-free reference switch and rate status
-   * - ``tsi_sram_256x128``, ``tsi_clock_gate``, ``tsi_sync``, ``tsi_reset_sync``, ``tsi_clock_test_mux``
+   * - ``tsi_sram_256x128``, ``tsi_clock_gate``, ``tsi_gated_register``, ``tsi_sync``, ``tsi_reset_sync``, ``tsi_clock_or``, ``tsi_clock_test_mux``
      -
-     - wrappers of the SRAM, the ICG cell, the two-flop synchronizer, the reset synchronizer and the test clock mux
+     - wrappers of the SRAM, the ICG cell, a register behind its own clock gate, the two-flop synchronizer, the reset synchronizer, the clock OR cell and the test clock mux
 
 Data path
 ---------
