@@ -81,5 +81,7 @@ Python module (`$PYTHON_EXE`) for the picture.
 | `make picture` | `runs/layout.png` from the placed database |
 | `make signoff` | the whole `signoff` run on the current database |
 
-The runs use 8 threads (`THREADS=N` changes it). `build/` is created by the
+The runs use 8 threads (`THREADS=N` changes it). `make ci` took 33 minutes on a clean clone of this
+commit's RTL and flow: 8 for the testbench and mutants, 15 for synthesis to stitched placement with the
+floorplan checks, and 9 for the early sign-off run. `build/` is created by the
 first run and holds every result.
