@@ -22,10 +22,11 @@ STAGE_COMMON := flow/common.tcl $(CONSTRAINTS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad early ci bench signoff views clean-flow picture
+.PHONY: all synth floorplan place cts cts_repair global_route route final ci-flow check-floorplan check-floorplan-bad early ci bench signoff views clean-flow picture
 
-all: place
+all: views
 
 # synthesis
 synth: $(SYNTH_RESULTS)/1_2_yosys.v
@@ -62,9 +63,57 @@ $(BUILD)/7_stitch.odb: $(BUILD)/6_global_place.odb flow/stitch.tcl flow/common.t
 $(BUILD)/8_place.odb: $(BUILD)/7_stitch.odb flow/place.tcl $(STAGE_COMMON)
 	$(call stage,place)
 
+$(BUILD)/9_cts.odb: $(BUILD)/8_place.odb flow/cts.tcl $(STAGE_COMMON)
+	$(call stage,cts)
+
+$(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl $(STAGE_COMMON)
+	$(call stage,cts_repair)
+
+$(BUILD)/11_global_route.odb: $(BUILD)/10_cts_repair.odb flow/global_route.tcl $(STAGE_COMMON)
+	$(call stage,global_route)
+
+# detailed routing is most of the run, so it has its own thread count, pinned so that runs repeat
+ROUTE_THREADS ?= 10
+$(BUILD)/12_detail_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl flow/common.tcl
+	mkdir -p $(BUILD)/logs
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
+
+$(BUILD)/final.odb: $(BUILD)/12_detail_route.odb flow/final.tcl flow/common.tcl
+	$(call stage,final)
+
+$(BUILD)/final_%.sdf: $(BUILD)/final.odb flow/sdf.tcl
+	CORNER=$* $(OPENROAD) flow/sdf.tcl 2>&1 | tee $(BUILD)/logs/sdf_$*.log
+
+# GDS by KLayout from the final DEF, with the LEF paths of its technology file counted from the DEF's folder
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(BUILD)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)
+
+# the fakeram has an abstract only, so its cell stays empty in the GDS
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=tarsier_tsi -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+cts_repair: $(BUILD)/10_cts_repair.odb
+
+global_route: $(BUILD)/11_global_route.odb
+
+route: $(BUILD)/12_detail_route.odb
+
+final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final_SS.sdf $(BUILD)/final_FF.sdf
+
 floorplan: $(BUILD)/4_pdn.odb
 
 place: $(BUILD)/8_place.odb
+
+cts: $(BUILD)/9_cts.odb
 
 # what CI runs: through global placement and scan stitching, then the floorplan check on that database
 ci-flow: $(BUILD)/7_stitch.odb
@@ -91,19 +140,110 @@ ci: bench ci-flow check-floorplan-bad early
 bench:
 	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,mutants --out build/signoff-bench
 
-# the flow ends at placement so far, so the layout checks fail for want of a routed database
-signoff: place
-	signoff run signoff/tarsier_tsi.toml --out build/signoff
+# the whole sign-off on the routed database, then the project's own checks. Every check runs
+# whatever the others give, and the target fails if any failed.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/tarsier_tsi.toml --out build/signoff || status=1; \
+	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	exit $$status
 
-views:
-	@echo "views: the hand-off views need the routed database, which the flow does not build yet" >&2
-	@exit 1
+OWN_CHECKS := scan-shift four-state rate-switch clock-tree-figures design-figures
+OWN_CHECKS_BAD := scan-shift-bad four-state-bad rate-switch-bad figures-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+own-checks: $(OWN_CHECKS)
+own-checks-bad: $(OWN_CHECKS_BAD)
+
+# scan shift through all 16 chains, and their balance, on the final netlist
+scan-shift: $(BUILD)/final.odb
+	mkdir -p build/scan-shift
+	scripts/scan_shift.sh $(BUILD)/final.v 2>&1 | tee build/scan-shift/scan_shift.log
+	python3 scripts/chain_balance.py --netlist $(BUILD)/final.v
+
+scan-shift-bad: $(BUILD)/final.odb
+	mkdir -p build/scan-shift/cases
+	python3 tests/cases/scan_break.py $(BUILD)/final.v --mode tie
+	if scripts/scan_shift.sh build/scan-shift/cases/scan_break_tie.v build/scan-shift/cases/tie > build/scan-shift/cases/tie.log 2>&1; then \
+		echo "scan_shift passed a broken chain"; exit 1; \
+	fi
+	grep "^FAIL chain 5 reaches" build/scan-shift/cases/tie.log
+	grep -m 1 "^FAIL chain 5 cycle" build/scan-shift/cases/tie.log
+	if python3 scripts/chain_balance.py --chains tests/cases/chains_unbalanced.txt --out build/scan-shift/cases/chains.txt > build/scan-shift/cases/balance.log; then \
+		echo "chain_balance passed unbalanced chains"; exit 1; \
+	fi
+	grep "^FAIL spread" build/scan-shift/cases/balance.log
+
+# clock tree figures per functional mode for chip integration, and the design figures
+FIGURES := build/figures
+FIGURE_CASES := $(FIGURES)/cases
+FIGURE_PARASITICS := SPEF_SS=$(BUILD)/final.spef SPEF_FF=$(BUILD)/final.spef
+
+clock-tree-figures: $(BUILD)/final.odb
+	mkdir -p $(FIGURES)
+	ODB=$(BUILD)/final.odb OUT=$(FIGURES) $(FIGURE_PARASITICS) $(OPENROAD) scripts/clock_tree_figures.tcl 2>&1 | tee $(FIGURES)/clock_tree_figures.log
+
+design-figures: $(BUILD)/final.odb
+	mkdir -p $(FIGURES)
+	ODB=$(BUILD)/final.odb OUT=$(FIGURES) $(OPENROAD) scripts/design_figures.tcl 2>&1 | tee $(FIGURES)/design_figures.log
+
+# each bad database must be refused by the check that it targets
+figures-bad: $(BUILD)/final.odb
+	mkdir -p $(FIGURE_CASES)
+	for case in slvt core_scaled core_stretched; do \
+	  CASE_DB=$(FIGURE_CASES)/$$case.odb $(OPENROAD) -db $(BUILD)/final.odb tests/cases/figures_$$case.tcl || exit 1; \
+	  if ODB=$(FIGURE_CASES)/$$case.odb OUT=$(FIGURE_CASES)/$$case $(OPENROAD) scripts/design_figures.tcl > $(FIGURE_CASES)/$$case.log 2>&1; then \
+	    echo "design_figures passed the $$case case"; exit 1; \
+	  fi; \
+	done
+	grep "FAIL: SLVT share" $(FIGURE_CASES)/slvt.log
+	grep "FAIL: starting utilization" $(FIGURE_CASES)/core_scaled.log
+	grep "FAIL: core aspect" $(FIGURE_CASES)/core_stretched.log
+	for case in port_clock_delay leaf_delay; do \
+	  CASE_DB=$(FIGURE_CASES)/$$case.odb $(OPENROAD) -db $(BUILD)/final.odb tests/cases/figures_$$case.tcl || exit 1; \
+	  if ODB=$(FIGURE_CASES)/$$case.odb OUT=$(FIGURE_CASES)/$$case $(OPENROAD) scripts/clock_tree_figures.tcl > $(FIGURE_CASES)/$$case.log 2>&1; then \
+	    echo "clock_tree_figures passed the $$case case"; exit 1; \
+	  fi; \
+	done
+	grep "FAIL: func25 SS port register" $(FIGURE_CASES)/port_clock_delay.log | grep -F -f $(FIGURE_CASES)/port_clock_delay.registers
+	grep "FAIL: func25 SS skew" $(FIGURE_CASES)/leaf_delay.log | grep -F -f $(FIGURE_CASES)/leaf_delay.registers
+	if SDC_DIR=tests/cases/figures_clock_slew ODB=$(BUILD)/final.odb OUT=$(FIGURE_CASES)/clock_slew $(OPENROAD) scripts/clock_tree_figures.tcl > $(FIGURE_CASES)/clock_slew.log 2>&1; then \
+	  echo "clock_tree_figures passed a clock path slew limit of 5 ps"; exit 1; \
+	fi
+	grep "FAIL: func25 SS slew" $(FIGURE_CASES)/clock_slew.log
+
+# hand-off views for the top
+VIEWS ?= build/views
+MODES := func25 func10 shift
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,SS FF,$(VIEWS)/tarsier_tsi_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/tarsier_tsi.gds $(VIEWS)/tarsier_tsi.lef $(VIEWS)/tarsier_tsi.v $(VIEWS)/tarsier_tsi.spef $(VIEW_LIBS)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/tarsier_tsi_%.lib: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS) \
+		$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+
+$(VIEWS)/tarsier_tsi.lef: $(BUILD)/final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
+
+$(VIEWS)/tarsier_tsi.gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tarsier_tsi.v: $(BUILD)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/tarsier_tsi.spef: $(BUILD)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.spef $@
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # layout picture, committed as runs/layout.png
-PYTHON_EXE ?= /opt/eda/bin/python
 picture: $(BUILD)/8_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -db $(BUILD)/8_place.odb scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/boxes.txt runs/layout.png

@@ -22,21 +22,29 @@ proc read_physical {} {
   read_lef $platform_dir/lef/fakeram_256x128.lef
 }
 
-# slow corner only, which is where the design is judged at placement
-proc read_libraries {} {
+# the platform's issue of each library, since the fast SIMPLE cells also come in a later one that
+# the platform does not use. The slow corner alone up to placement, and the fast corner beside it from the clock tree on for hold
+proc read_libraries {{corners SS}} {
   global platform_dir vt_suffixes vt_names
-  foreach vt $vt_suffixes {
-    set name [dict get $vt_names $vt]
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib*] 0]
-    }
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+  foreach corner $corners {
+    set flag [expr {$several ? [list -corner $corner] : {}}]
+    foreach vt $vt_suffixes {
+      set name [dict get $vt_names $vt]
+      foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty {*}$flag $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_$issue
+      }
+    }
+    read_liberty {*}$flag $platform_dir/lib/NLDM/fakeram_256x128.lib
+  }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners SS}} {
   global build_dir platform_dir
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$stage.odb
   source $platform_dir/setRC.tcl
 }
@@ -269,28 +277,38 @@ proc clock_tree {inst} {
   return $tree_of_net($key)
 }
 
-# a first stage takes its D from a port or, through repeaters only, from a register of another tree
+# a first stage takes its D from an asynchronous input or from a register of another tree, through
+# repeaters and through logic such as a reset synchronizer's test-mode bypass. Logic is followed a few
+# cells deep, and a cone deeper than that counts as foreign, since a chain may end only where it is sure.
+set asynchronous_inputs {core_rst_n pps_in time_load_in}
+
 proc is_first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match *dbBTerm* $driver]} {
-      return 1
-    }
-    set source [$driver getInst]
-    if {[is_repeater $source]} {
-      set net [input_net $source]
-      continue
-    }
-    if {![is_register $source]} {
-      return 0
-    }
+  return [reaches_foreign [[$inst findITerm D] getNet] [clock_tree $inst] 6]
+}
+
+proc reaches_foreign {net tree depth} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {[string match *dbBTerm* $driver]} {
+    return [expr {[$driver getName] in $::asynchronous_inputs}]
+  }
+  set source [$driver getInst]
+  if {[is_register $source]} {
     if {[$source findITerm CLK] eq "NULL"} {
       return 1
     }
-    return [expr {[clock_tree $source] ne [clock_tree $inst]}]
+    return [expr {[clock_tree $source] ne $tree}]
   }
+  if {$depth == 0} {
+    return 1
+  }
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[reaches_foreign [$iterm getNet] $tree [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }

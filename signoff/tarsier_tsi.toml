@@ -38,3 +38,81 @@ reason = "the chains are stitched by placement after global placement, so the RT
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from the core tree to the hclk tree"
+
+# clock-domain crossings, first match first
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func25", "func10"]
+reason = "scan_out is read only in shift, where every chain runs on the scan clock, so in the functional modes the last flop of a chain drives it with no receiver."
+
+[[crossing]]
+scheme = "static"
+from = ["rate_strap"]
+reason = "rate_strap is a deployment strap that is fixed while the block is powered, and it is read only as the reset value of the rate select and as the switch request while core_rst_n is asserted."
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync25.q", "u_clock_switch.u_sync10.first_stage", "u_clock_switch.u_sync10.q", "u_registers.u_rate_select.q"]
+to = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync10.first_stage"]
+reason = "Each branch of the clock switch combines the rate select with both synchronizer stages of the other branch ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow, and this break-before-make handshake lets an enable change only on its own clock after the other branch has stopped."
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.u_sync10.q"]
+to = ["u_time_counter.*", "u_registers.stage_global"]
+reason = "The 10G enable, which the core reads as the rate in use, changes only while the switch holds the core clock stopped, and the first 25G core edge after it waits for the 25G enable to pass its own two-flop synchronizer, a qualifier that belongs to the switch handshake and not to a listed synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n asserts asynchronously and reaches only the clear and preset pins of the reset synchronizer stages in ref25, ref10 and the core clock, which release it on their own clock."
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn is released synchronously to hclk by the AHB system, as AMBA requires, and serves only as the synchronous reset of the AHB slave and of the bridge's hclk half."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps_in"]
+to = ["u_time_counter.u_pps_sync.first_stage"]
+reason = "The asynchronous 1PPS pin enters the core clock through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_load_in"]
+to = ["u_time_counter.u_load_sync.first_stage"]
+reason = "The asynchronous time load strobe enters the core clock through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request"]
+to = ["u_register_bridge.u_request_sync.first_stage"]
+reason = "The bridge request is a level that the hclk half holds until the acknowledge returns, and the core clock samples it through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge"]
+to = ["u_register_bridge.u_acknowledge_sync.first_stage"]
+reason = "The acknowledge is a level that the core half holds until the request falls, and hclk samples it through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_reset_sync.gen_stage[1].gen_preset.u_stage"]
+to = ["u_ahb_slave.u_core_in_reset.first_stage"]
+reason = "The synchronized core reset reaches hclk through a two-flop synchronizer, so that the slave can answer ERROR while the core is in reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+to = ["u_register_bridge.address", "u_register_bridge.write", "u_register_bridge.write_data"]
+reason = "The hclk half holds the address, write flag and write data from the request until the acknowledge, and the core loads them only on the rising edge of its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_response.q"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
+reason = "The response register holds the read data and error flag from the cycle before the acknowledge rises until the next access, and the slave takes them only while its synchronized acknowledge is high."

@@ -1,0 +1,309 @@
+source flow/common.tcl
+
+open_stage 8_place {SS FF}
+read_constraints $flow_sdc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# clock wires on M4 to M7, estimated as M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the core net while the tree is built, since the builder would give them a macro
+# tree of their own, clocked well ahead of the flops in their channels
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+# the placer left the switch near its synchronizers' logic, far from the reference pins. The switch
+# and the test mux go to the centre of the core, where the tree's root belongs, and both references
+# run straight north from their neighbouring pins to it, so that their paths match.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach port {ref25_clk ref10_clk} {
+  set repeaters {}
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[is_repeater [$iterm getInst]]} {
+      lappend repeaters [plain_name [$iterm getInst]]
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+  }
+}
+
+set offset 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![string match u_clock_switch.* $name] && ![string match u_core_test_mux.* $name]} continue
+  $inst setLocation [expr {$centre_x + ($offset % 4) * round(1.3 * $dbu)}] [expr {$centre_y + ($offset / 4) * round(0.27 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr offset
+}
+
+# the switch, the test mux and every clock gate in LVT at a stronger drive, since their delay adds to
+# the insertion delay and the gated branches set how much the free ones must be delayed
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [plain_name $inst]
+  if {[regexp {^ICGx1_ASAP7_75t_R$} $master]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  } elseif {$name eq "u_clock_switch.u_join.u_cell"} {
+    $inst swapMaster [[ord::get_db] findMaster OR2x4_ASAP7_75t_L]
+  } elseif {$name eq "u_core_test_mux.u_cell"} {
+    $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+  }
+}
+detailed_placement
+
+# one tree under the switch, from the test mux output, in LVT
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+repair_clock_inverters
+# the clock gates take the builder's macro tree, whose small default clusters gave 231 gates five
+# levels of buffers ahead of their own, so that every gated register came about 75 ps after the free
+# tree. Larger clusters take two levels out.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 100
+
+# the builder gives each reference a tree of its own up to the clock gate and the synchronizers,
+# and delays the synchronizers to the core registers' latency, although they talk only to their
+# clock gate beside them. That tree comes out again, leaving the pin buffer to drive them all.
+foreach port {ref25_clk ref10_clk} {
+  set removed {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
+      lappend removed [plain_name $inst]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  puts "$port: [llength $removed] tree buffers removed"
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+}
+
+# one strong buffer at each reference pin then drives the straight run north, and the port's own
+# driver sees only that buffer. The builder would have taken it out again, so it comes after the tree.
+foreach port {ref25_clk ref10_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {double([$box xMin]) / $dbu}]
+  set pin_y [expr {double([$core yMin]) / $dbu}]
+  insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered -location [list $pin_x $pin_y]
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+}
+
+# an ungated leaf net reaches the core root through clock buffers alone
+proc is_ungated_core_leaf {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[string match u_core_test_mux.* [plain_name $source]]} {
+      return 1
+    }
+    if {![string match BUF* [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net $source]
+  }
+}
+
+# each SRAM joins the ungated leaf whose buffer is nearest its clock pin
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [plain_name $inst]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![is_ungated_core_leaf $net]} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $net $x $y]
+}
+if {![llength $leaves]} {
+  utl::error FLW 40 "the core tree has no ungated leaf for the SRAMs"
+}
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "%s clock from %s, %.1f um" [plain_name $inst] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# the builder's own latency balancing delays every branch to its slowest gated one, and put about
+# 140 ps of delay buffers even into the tree of the clock gates. Its delay buffers come out, and each
+# group of registers (the free tree, and the registers behind each clock gate) gets its own delay in
+# front of it, up to the latest group's mean latency.
+set delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [plain_name $inst]]} {
+    lappend delays [plain_name $inst]
+  }
+}
+puts "[llength $delays] delay buffers of the builder removed"
+if {[llength $delays]} {
+  remove_buffers {*}$delays
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# the entry of a core register's group: the clock pin of its clock gate, or the input of the free
+# tree's first buffer below the root
+proc group_entry {inst} {
+  set iterm [$inst findITerm CLK]
+  set entry ""
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set name [plain_name $source]
+    if {[string match u_core_test_mux.* $name]} {
+      return [expr {$entry eq "" ? $iterm : $entry}]
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      if {$entry ne "" || [string match u_clock_switch.* $name]} {
+        return ""
+      }
+      set entry [$source findITerm CLK]
+      set iterm $entry
+      continue
+    }
+    if {![is_repeater $source]} {
+      return ""
+    }
+    set iterm [$source findITerm A]
+  }
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc group_latencies {} {
+  global block
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [$inst findITerm CLK] eq "NULL"} continue
+    set entry [group_entry $inst]
+    if {$entry eq ""} continue
+    set arrival [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    dict lappend groups $entry $arrival
+  }
+  return $groups
+}
+
+# a group far later than the median, such as a gate placed away from its registers, is left late
+# and named, rather than delaying every other group to it
+set groups [group_latencies]
+set means {}
+dict for {entry values} $groups {
+  dict set means $entry [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set sorted [lsort -real [dict values $means]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+set target 0.0
+dict for {entry mean} $means {
+  if {$mean > $median + 60.0} {
+    puts [format "late group behind %s: %.1f ps" [plain_name [$entry getInst]] $mean]
+    continue
+  }
+  set target [expr {max($target, $mean)}]
+}
+puts [format "%d register groups, median %.1f ps, target %.1f ps" [dict size $groups] $median $target]
+
+# BUFx2 adds 10 to 14 ps here, so a second round tops up what the first left short
+proc pad_groups {means target step} {
+  global dbu
+  set added 0
+  dict for {entry mean} $means {
+    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$count < 1} continue
+    lassign [[$entry getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [[$entry getNet] getName] -load_pins [sta_pin $entry] \
+        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name group_delay -net_name group_delay_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      [$entry getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  return $added
+}
+
+set added [pad_groups $means $target 14.0]
+estimate_parasitics -placement
+set means {}
+dict for {entry values} [group_latencies] {
+  dict set means $entry [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+incr added [pad_groups $means $target 10.0]
+puts "$added group delay buffers"
+estimate_parasitics -placement
+
+# insertion delay: the core registers' mean latency at SS from ref25_clk is brought up to 420 ps by
+# buffers at the root, below the test mux, so that both references and scan see them
+set target 420.0
+set root_driver [get_pins u_core_test_mux.u_cell/Y]
+set root_net [[sta::sta_to_db_pin $root_driver] getNet]
+lassign [[sta::sta_to_db_pin $root_driver] getAvgXY] found root_x root_y
+set mean [mean_clock_arrival ref25 SS]
+puts [format "mean core latency %.1f ps before the root delay" $mean]
+set step 0
+while {$mean < $target - 10.0 && $step < 12} {
+  set cell [expr {$target - $mean > 30.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  insert_buffer -net [$root_net getName] -buffer_cell $cell -buffer_name clock_delay_$step -net_name clock_delay_net_$step \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival ref25 SS]
+  puts [format "mean core latency %.1f ps after %s" $mean $cell]
+  incr step
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report $build_dir/reports/cts.rpt
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel [format "mean core latency at SS from ref25_clk %.1f ps, %d root delay buffers" [mean_clock_arrival ref25 SS] $step]
+close $channel
+report_clock_skew -setup -corner SS >> $report
+report_clock_skew -hold -corner FF >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+
+save_stage 9_cts

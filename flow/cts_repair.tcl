@@ -1,0 +1,48 @@
+source flow/common.tcl
+
+open_stage 9_cts {SS FF}
+
+# port budgets follow the built tree, so the constraints are read with propagated clocks
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# scan_en free, so that the shift paths get their hold buffers
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+# the fakeram inputs want about 50 ps of hold at both corners, so hold is repaired with margin
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_macros
+check_supply_pins
+estimate_parasitics -placement
+
+set_case_analysis 0 [get_ports scan_en]
+set report $build_dir/reports/cts_repair.rpt
+file mkdir [file dirname $report]
+report_worst_slack -max -corner SS > $report
+report_tns -max >> $report
+report_worst_slack -min -corner SS >> $report
+report_worst_slack -min -corner FF >> $report
+report_tns -min >> $report
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_design_area >> $report
+
+save_stage 10_cts_repair
