@@ -138,13 +138,14 @@ ci: bench ci-flow check-floorplan-bad early
 	@echo "ci: 4 passed, 0 failed"
 
 bench:
-	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # the whole sign-off on the routed database, then the project's own checks. Every check runs
 # whatever the others give, and the target fails if any failed.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/tarsier_tsi.toml --out build/signoff || status=1; \
+	signoff run signoff/tarsier_tsi.toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
 	exit $$status
 
@@ -172,6 +173,24 @@ scan-shift-bad: $(BUILD)/final.odb
 		echo "chain_balance passed unbalanced chains"; exit 1; \
 	fi
 	grep "^FAIL spread" build/scan-shift/cases/balance.log
+
+# four-state reset simulation and the rate-switch phase simulation of the final netlist, with the
+# SDF runs beside it that report the tree's duty-cycle distortion
+four-state: $(BUILD)/final.odb
+	scripts/four_state.sh $(BUILD)/final.v
+
+rate-switch: $(BUILD)/final.odb $(BUILD)/final_SS.sdf $(BUILD)/final_FF.sdf
+	scripts/rate_switch.sh $(BUILD)/final.v
+	scripts/rate_switch.sh -s $(BUILD)/final_SS.sdf $(BUILD)/final.v
+	scripts/rate_switch.sh -s $(BUILD)/final_FF.sdf $(BUILD)/final.v
+
+# each case script exits 0 only when its check refused the bad netlist
+four-state-bad: $(BUILD)/final.odb
+	tests/cases/four_state_unknown_valid.sh $(BUILD)/final.v
+
+rate-switch-bad: $(BUILD)/final.odb
+	tests/cases/rate_switch_bypass.sh $(BUILD)/final.v
+	tests/cases/rate_switch_short_reference.sh $(BUILD)/final.v
 
 # clock tree figures per functional mode for chip integration, and the design figures
 FIGURES := build/figures

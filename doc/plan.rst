@@ -265,6 +265,32 @@ register clock pin, over many phase offsets in both directions. An
 SDF-annotated run at the slow and fast corners reports the tree's duty-cycle
 distortion beside it.
 
+Clock tree
+~~~~~~~~~~
+
+The switch and the core test mux are placed at the centre of the core, where
+the core tree has its root. The two reference pins are neighbours in the
+middle of the south edge. Each drives one BUFx12f at the pin, and both run
+straight north to the switch, so that the two functional modes see the same
+tree within a few picoseconds. The switch's gates, its OR and the test mux
+are LVT cells at a higher drive than the wrappers name, and every clock gate
+is an ICGx2 in LVT.
+
+The tree below the test mux is built by OpenROAD from BUFx4, BUFx8 and
+BUFx12f in LVT, with its wires on M4 to M7. The builder's own latency
+balancing is taken out, because it delays every branch to the slowest gated
+one. Instead the registers are balanced by group: the free tree and the
+registers behind each clock gate each get BUFx2 delay cells at their entry,
+up to the latest group. The free tree is mostly buffer delay and a gated
+branch mostly wire and clock gate, so the two scale differently between the
+slow and fast corners, and each group is padded halfway between what the two
+corners ask. The SRAM clock pins are left off the tree while it is built and
+then join the nearest free leaf, so that each SRAM is clocked with the
+registers of its channel.
+
+The core registers' mean latency is given to chip integration per mode by
+``scripts/clock_tree_figures.tcl`` (``build/figures/clock_tree.csv``).
+
 Resets
 ------
 
@@ -313,7 +339,11 @@ within 10% of each other in length. A DLLx1 lockup latch is placed wherever a
 chain passes between the core tree and the ``hclk`` tree, in either
 direction, because the two trees have different insertion delays in shift
 mode. Clock gates take
-``scan_en`` on SE. No chain ends on a synchronizer's first stage.
+``scan_en`` on SE. No chain ends on a synchronizer's first stage. The stitch
+takes a flop as a first stage when its D comes, through repeaters or through
+up to six cells of logic, from ``core_rst_n``, ``pps_in``, ``time_load_in``
+or a register of another tree, which covers a reset synchronizer's test-mode
+bypass.
 
 Floorplan
 ---------

@@ -206,6 +206,8 @@ proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# latency of each core register at both corners: the late arrival (the slow corner) and the early
+# arrival (the fast corner)
 proc group_latencies {} {
   global block
   set groups {}
@@ -213,38 +215,59 @@ proc group_latencies {} {
     if {![is_register $inst] || [$inst findITerm CLK] eq "NULL"} continue
     set entry [group_entry $inst]
     if {$entry eq ""} continue
-    set arrival [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
-    if {![string is double -strict $arrival]} continue
-    dict lappend groups $entry $arrival
+    set pin [sta_pin [$inst findITerm CLK]]
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    if {![string is double -strict $slow] || ![string is double -strict $fast]} continue
+    dict lappend groups $entry [list $slow $fast]
   }
   return $groups
 }
 
-# a group far later than the median, such as a gate placed away from its registers, is left late
-# and named, rather than delaying every other group to it
-set groups [group_latencies]
-set means {}
-dict for {entry values} $groups {
-  dict set means $entry [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+proc group_means {groups} {
+  set means {}
+  dict for {entry pairs} $groups {
+    set slow 0.0
+    set fast 0.0
+    foreach pair $pairs {
+      set slow [expr {$slow + [lindex $pair 0]}]
+      set fast [expr {$fast + [lindex $pair 1]}]
+    }
+    dict set means $entry [list [expr {$slow / [llength $pairs]}] [expr {$fast / [llength $pairs]}]]
+  }
+  return $means
 }
-set sorted [lsort -real [dict values $means]]
+
+# A group far later than the median, such as a gate placed away from its registers, is left late
+# and named, rather than delaying every other group to it. The free tree is mostly buffer delay and
+# a gated branch mostly wire and clock gate, so the two scale differently between the corners. Each
+# group is padded halfway between what either corner asks, which leaves about half the skew at each.
+set means [group_means [group_latencies]]
+set sorted [lsort -real [lmap value [dict values $means] {lindex $value 0}]]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-set target 0.0
+set late {}
+set slow_target 0.0
+set fast_target 0.0
 dict for {entry mean} $means {
-  if {$mean > $median + 60.0} {
-    puts [format "late group behind %s: %.1f ps" [plain_name [$entry getInst]] $mean]
+  lassign $mean slow fast
+  if {$slow > $median + 60.0} {
+    puts [format "late group behind %s: %.1f ps" [plain_name [$entry getInst]] $slow]
+    lappend late $entry
     continue
   }
-  set target [expr {max($target, $mean)}]
+  set slow_target [expr {max($slow_target, $slow)}]
+  set fast_target [expr {max($fast_target, $fast)}]
 }
-puts [format "%d register groups, median %.1f ps, target %.1f ps" [dict size $groups] $median $target]
+puts [format "%d register groups, median %.1f ps, targets %.1f ps slow and %.1f ps fast" \
+  [dict size $means] $median $slow_target $fast_target]
 
-# BUFx2 adds 10 to 14 ps here, so a second round tops up what the first left short
-proc pad_groups {means target step} {
+proc pad_groups {means late slow_target fast_target slow_step fast_step} {
   global dbu
   set added 0
   dict for {entry mean} $means {
-    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$entry in $late} continue
+    lassign $mean slow fast
+    set count [expr {int(round(0.5 * (($slow_target - $slow) / $slow_step + ($fast_target - $fast) / $fast_step)))}]
     if {$count < 1} continue
     lassign [[$entry getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -258,13 +281,12 @@ proc pad_groups {means target step} {
   return $added
 }
 
-set added [pad_groups $means $target 14.0]
+# BUFx2 adds 10 to 14 ps at the slow corner and about 10 at the fast one, so a second round tops up
+# what the first left short
+set added [pad_groups $means $late $slow_target $fast_target 14.0 10.0]
 estimate_parasitics -placement
-set means {}
-dict for {entry values} [group_latencies] {
-  dict set means $entry [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-incr added [pad_groups $means $target 10.0]
+set means [group_means [group_latencies]]
+incr added [pad_groups $means $late $slow_target $fast_target 11.0 9.5]
 puts "$added group delay buffers"
 estimate_parasitics -placement
 

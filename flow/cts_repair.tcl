@@ -10,8 +10,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# scan_en free, so that the shift paths get their hold buffers
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_design
@@ -22,8 +20,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# the fakeram inputs want about 50 ps of hold at both corners, so hold is repaired with margin
-repair_timing -hold -hold_margin 15
+# Hold is repaired with margin for the routed parasitics. The shift paths between registers of
+# different clock groups need more buffers than the default share of 20% of the instances.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 global_connect
@@ -32,17 +31,16 @@ check_macros
 check_supply_pins
 estimate_parasitics -placement
 
-set_case_analysis 0 [get_ports scan_en]
+save_stage 10_cts_repair
+
 set report $build_dir/reports/cts_repair.rpt
 file mkdir [file dirname $report]
-report_worst_slack -max -corner SS > $report
+report_worst_slack -max > $report
 report_tns -max >> $report
-report_worst_slack -min -corner SS >> $report
-report_worst_slack -min -corner FF >> $report
+report_worst_slack -min >> $report
 report_tns -min >> $report
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 report_design_area >> $report
 
-save_stage 10_cts_repair

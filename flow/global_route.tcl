@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
 # signals on M2 to M7, clocks on M4 to M7
@@ -24,7 +23,7 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -35,15 +34,14 @@ repair_antennas -ratio_margin 20 -iterations 5
 check_placement -verbose
 check_antennas
 
-set_case_analysis 0 [get_ports scan_en]
+save_stage 11_global_route
+
 set report $build_dir/reports/global_route.rpt
-report_worst_slack -max -corner SS > $report
+report_worst_slack -max > $report
 report_tns -max >> $report
-report_worst_slack -min -corner SS >> $report
-report_worst_slack -min -corner FF >> $report
+report_worst_slack -min >> $report
 report_tns -min >> $report
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_design_area >> $report
 
-save_stage 11_global_route
