@@ -74,9 +74,11 @@ $(BUILD)/11_global_route.odb: $(BUILD)/10_cts_repair.odb flow/global_route.tcl $
 
 # detailed routing is most of the run, so it has its own thread count, pinned so that runs repeat
 ROUTE_THREADS ?= 10
+ROUTE_PASSES ?= 30
+ANTENNA_ROUNDS ?= 2
 $(BUILD)/12_detail_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl flow/common.tcl
 	mkdir -p $(BUILD)/logs
-	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
+	THREADS=$(ROUTE_THREADS) ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log
 
 $(BUILD)/final.odb: $(BUILD)/12_detail_route.odb flow/final.tcl flow/common.tcl
 	$(call stage,final)
@@ -263,6 +265,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # layout picture, committed as runs/layout.png
-picture: $(BUILD)/8_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -db $(BUILD)/8_place.odb scripts/layout_boxes.tcl
+picture: $(BUILD)/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -db $(BUILD)/final.odb scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/boxes.txt runs/layout.png

@@ -26,7 +26,7 @@ Plan review
      - A 50% ref25 already has 426.667 ps phases, under the 427 ps limit, and the OR cell's unequal rise and fall delays shift them further.
      - high
      - The limit is read in a zero-delay simulation of the final netlist at 1 ps resolution with ref25 drawn at 427/427 ps and ref10 at 800/800 ps, at the switch output and at a register clock pin; an SDF run reports the duty-cycle distortion beside it.
-     - rate-switch netlist simulation (planned with the routed netlist)
+     - rate-switch netlist simulation (``make rate-switch``)
    * - R2
      - Going to 25G, an enable that is only held off after its synchronizer can rise mid-way through the last 10G pulse and leave a 153 ps low phase.
      - high
@@ -71,7 +71,7 @@ Plan review
      - The switch flops and the reset synchronizers run on the references or need an asynchronous clear, so not every flop can be a scan flop.
      - medium
      - They are listed as non-scan in the specification (Test) and left out of the chains and their balance.
-     - floorplan check (chains, place-3); scan shift simulation (planned)
+     - floorplan check; scan shift simulation and chain balance (``make scan-shift``)
    * - R11
      - The first band widths left 1.1 um of a 174 um core for the SRAM halos.
      - medium
@@ -152,7 +152,7 @@ Review of the specification
      - A core reset in the middle of a switch to 10G turned the select back while the 10G first stage held its request, both enables were high together, and a 40 ps low phase followed.
      - medium
      - A branch's request waits for both synchronizer stages of the other branch to be low.
-     - ``rate_switch`` and ``time10`` (core resets across switches); rate-switch netlist simulation (planned)
+     - ``rate_switch`` and ``time10`` (core resets across switches); rate-switch netlist simulation (``make rate-switch``)
    * - S4
      - A step of +999,999,999 ns at 999,999,999 ns leaves no candidate of the three in range.
      - medium
@@ -202,14 +202,45 @@ Review of the specification
      - ``RATE_STATUS`` had no reset value.
      - low
      - Bit 0 follows ``rate_strap`` and bit 1 is 0.
-     - ``resets``; four-state simulation (planned)
+     - ``resets``; four-state simulation (``make four-state``)
    * - S14
      - In shift mode a chain from the small ``hclk`` tree into the core tree sees about 270 ps of skew with no lockup latch.
      - low
      - A lockup latch at every crossing between the two trees, in either direction.
-     - scan shift simulation (planned); the stitching puts one latch at the single crossing of each chain
+     - scan shift simulation (``make scan-shift``); the stitching puts one latch at the single crossing of each chain
    * - S15
      - The SRAM crossing was said to use M5 and above, but M5 and M7 run north-south in ASAP7.
      - low
      - East-west buses over the SRAMs use M6, whose capacity is derived in the specification (Floorplan); signal layers M2 to M7 lie within the required M1 to M7.
      - floorplan check; global route
+
+Layout findings
+---------------
+
+Cases found by the own checks and sign-off on the first routed database,
+with the fix that the next pass makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset in the middle of a switch to 10G, with SDF delays at SS: the 10G second stage (``rate_10g``) reaches the 25G request gate through nine fanout buffers, 1,114 ps after its ref10 edge against 562 ps for the first stage, so for about 490 ps the request sees both 10G stages low and one 25G pulse starts 61 ps after the last 10G pulse.
+     - high
+     - open: the request gates must see both stages of the other branch with matched delay, from a local copy of each enable ahead of the fanout tree, with a bound on the two paths in the constraints.
+     - rate-switch SDF run at SS (reported, not judged); the zero-delay run cannot show it
+   * - L2
+     - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
+     - medium
+     - open: the ready path loads the output flops through their enables, or the gate is split into clones at the leaves.
+     - sign-off slack in ``func25``
+   * - L3
+     - Three quarters of the registers sit behind 233 clock gates that the tree reaches through its own levels, so the mean core latency is about 540 ps against 420.
+     - medium
+     - open: fewer and larger gates nearer the root, or cloned gates in a shallower tree.
+     - ``scripts/clock_tree_figures.tcl``

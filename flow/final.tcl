@@ -2,10 +2,13 @@ source flow/common.tcl
 
 open_stage 12_detail_route
 
-# fill, with decaps first, between the routed cells
+# fill, with decaps first, between the routed cells. Each threshold voltage has its own implant, so
+# each gets fill of its own flavour.
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_suffixes {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect

@@ -22,8 +22,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
+# Hold is left to the repair after the tree: with routed parasitics the hold repair made no
+# progress on 4,763 endpoints in ten minutes.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -39,6 +39,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from the core tree to the hclk tree"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] (a transfer or not) is read"
+
 # clock-domain crossings, first match first
 
 [[crossing]]

@@ -1962,40 +1962,54 @@ module tarsier_tsi_tb;
     set_ready(1, READY_HIGH);
     drain();
 
-    // entries reserved at sop, with frames back to back into a queue of one free entry and merge 0 stopped
-    set_throttle(0);
-    set_ready(0, READY_LOW);
-    void'(send(2, MAX_LENGTH, 1, PATTERN_FULL, 12));
-    for (int i = 0; i < DESC_DEPTH - 2; i++)
-      void'(send(2, MIN_LENGTH + 3 * i, 1, PATTERN_FULL, 12));
-    void'(send(2, 40, 1, PATTERN_FULL, 8));
-    void'(send(2, MIN_LENGTH, 1, PATTERN_FULL, 0));
-    void'(send(2, 80, 0, PATTERN_FULL, 0));
-    frame = send(2, MIN_LENGTH, 1, PATTERN_FULL, 0);
-    frame.planned = FATE_DROP_QUEUE;
+    // entries reserved at sop, with frames back to back into a queue of one free entry and both merges
+    // stopped, on one port of each merge at a time
+    for (int lane = 0; lane < PORTS_PER_MERGE; lane++) begin
+      int pair [MERGES];
+      for (int m = 0; m < MERGES; m++)
+        pair[m] = (lane + 2) % PORTS_PER_MERGE + PORTS_PER_MERGE * m;
+      set_throttle(0);
+      set_ready(0, READY_LOW);
+      set_ready(1, READY_LOW);
+      foreach (pair[m]) begin
+        void'(send(pair[m], MAX_LENGTH, 1, PATTERN_FULL, 12));
+        for (int i = 0; i < DESC_DEPTH - 2; i++)
+          void'(send(pair[m], MIN_LENGTH + 3 * i, 1, PATTERN_FULL, 12));
+        void'(send(pair[m], 40, 1, PATTERN_FULL, 8));
+        void'(send(pair[m], MIN_LENGTH, 1, PATTERN_FULL, 0));
+        void'(send(pair[m], 80, 0, PATTERN_FULL, 0));
+        frame = send(pair[m], MIN_LENGTH, 1, PATTERN_FULL, 0);
+        frame.planned = FATE_DROP_QUEUE;
 
-    // a frame refused by the queue and then cut by a sop counts once
-    frame = new_frame(2, 100, 1);
-    frame.planned = FATE_DROP_QUEUE;
-    push_frame(2, frame, PATTERN_FULL, 0);
-    frame = send(2, 96, 1, PATTERN_FULL, 12);
-    frame.planned = FATE_DROP_QUEUE;
-    wait_lanes();
-    wait_cycles(100);
-    counters_exact = 1;
-    for (int i = 0; i < 5; i++)
-      read_reg(port_reg(2, 12'(4 + 4 * i)));
-    counters_exact = 0;
+        // a frame refused by the queue and then cut by a sop counts once
+        frame = new_frame(pair[m], 100, 1);
+        frame.planned = FATE_DROP_QUEUE;
+        push_frame(pair[m], frame, PATTERN_FULL, 0);
+        frame = send(pair[m], 96, 1, PATTERN_FULL, 12);
+        frame.planned = FATE_DROP_QUEUE;
+      end
+      wait_lanes();
+      wait_cycles(100);
+      counters_exact = 1;
+      foreach (pair[m])
+        for (int i = 0; i < 5; i++)
+          read_reg(port_reg(pair[m], 12'(4 + 4 * i)));
+      counters_exact = 0;
 
-    // a frame meeting the full queue just after ready rises may be stored or dropped
-    set_ready(0, READY_HIGH);
-    frame = send(2, MIN_LENGTH, 1, PATTERN_FULL, 4);
-    frame.may_drop(FATE_DROP_QUEUE);
-    wait_lanes();
-    set_throttle(1);
-    for (int i = 0; i < 4; i++)
-      void'(send(2, MIN_LENGTH + i, 1, PATTERN_LINE, 4));
-    drain();
+      // a frame meeting the full queue just after ready rises may be stored or dropped
+      set_ready(0, READY_HIGH);
+      set_ready(1, READY_HIGH);
+      foreach (pair[m]) begin
+        frame = send(pair[m], MIN_LENGTH, 1, PATTERN_FULL, 4);
+        frame.may_drop(FATE_DROP_QUEUE);
+      end
+      wait_lanes();
+      set_throttle(1);
+      foreach (pair[m])
+        for (int i = 0; i < 4; i++)
+          void'(send(pair[m], MIN_LENGTH + i, 1, PATTERN_LINE, 4));
+      drain();
+    end
   endtask
 
   // stamps against the exact counter: offsets, steps and loads across second boundaries, snapshots, 1PPS
@@ -2185,6 +2199,7 @@ module tarsier_tsi_tb;
     load_races();
     pps_with_load(3);
     carry_loads_and_captures(1);
+    segment_borrows(4);
   endtask
 
   // a pin edge that takes effect near the core cycle of an access is placed at the bridge delay less
@@ -2410,6 +2425,42 @@ module tarsier_tsi_tb;
         fail($sformatf("PPS_STATUS %0h after a 1PPS edge near 2^29 ns", status));
       check_capture(capture, edge_ps, model.clock, "1PPS capture near 2^29 ns");
       check_capture_exact(capture, "1PPS capture near 2^29 ns");
+    end
+  endtask
+
+  // a load whose seconds end in 0x0002, then four steps back across a second. The third takes the low
+  // segment from 0x0000 to 0xFFFF, and the counter prepares that value two steps ahead with its segment flags.
+  task automatic segment_borrows(int port);
+    tval_t       armed;
+    tval_t       value;
+    longint      first;
+    longint      last;
+    longint      now_ns;
+    logic [47:0] expected;
+
+    armed = time_make({16'($urandom), 16'($urandom_range(16'hFFFF, 2)), 16'h0002},
+                      32'($urandom_range(400_000_000, 100_000_000)), $urandom);
+    arm_load(armed);
+    load_edge_at($time + $urandom_range(20000, 5000));
+    #(30000);
+    check_load(armed, port);
+    write_reg(REG_TIME_STATUS, 32'h2);
+    time_loaded = 0;
+
+    for (int i = 1; i <= 4; i++) begin
+      now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+      if (now_ns > 100_000)
+        step_time(-(now_ns - 5000));
+      now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+      step_time(-(now_ns + 2000));
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, MIN_LENGTH, 1, PATTERN_FULL, 4));
+      drain();
+      read_time(value, first, last);
+      expected = time_sec(armed) - 48'(i);
+      if (time_sec(value) != expected)
+        fail($sformatf("TIME_SEC %012h after %0d steps back across a second from a load of %012h, expected %012h",
+                       time_sec(value), i, time_sec(armed), expected));
     end
   endtask
 
