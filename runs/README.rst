@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the project flow on the full design. Slack is setup
-at SS in ``func25`` with ideal clocks and placement parasitics; hold,
-overflow and DRC need the clock tree and routing, which no run has reached.
+at SS in ``func25``, with ideal clocks and placement parasitics up to
+placement, with propagated clocks after the tree, and from the sign-off
+command's own extraction for the routed run. Hold is the worst hold slack at
+FF, with its TNS. Cell area counts the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +60,24 @@ overflow and DRC need the clock tree and routing, which no run has reached.
      - not run
      - 31,024 with SRAMs
      - ``timing_rtl.rst``
+   * - cts-5
+     - 922603e, chains stitched again
+     - clock tree and repair
+     - -101.6
+     - -157
+     - -42.1 (TNS -27,124)
+     -
+     -
+     - 34,505
+     - ``clock_tree.rst``, ``route.rst``
+   * - grt-1
+     - cts-5
+     - global route
+     - -113.2
+     - -179
+     - -42.5 (TNS -24,492)
+     - 0
+     -
+     - 34,521
+     - ``route.rst``
+@ROUTE_ROW@

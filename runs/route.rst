@@ -1,0 +1,59 @@
+First routed pass
+=================
+
+The tree of cts-5 (``clock_tree.rst``) was repaired, routed globally and
+then in detail, filled, streamed to GDS and judged by the sign-off command
+and the project's own checks. All figures below are from the RTL of
+922603e with the flow of the commit that adds this record.
+
+Repair after the tree
+---------------------
+
+With propagated clocks, setup at SS missed only where ``aggM_ready`` enables
+the output clock gate of each merge, since the gate's clock comes about
+140 ps before its registers' (design review, L2). Hold at FF was the larger
+problem. The first repair found 30,680 endpoints, most of them scan inputs
+between registers of different clock groups, added 26,033 buffers and
+stopped at the default limit of 20% new buffers (RSZ-0060) with -47.7 ps
+left. The groups had been padded at SS only, and the free tree (nine levels
+of buffers) and a gated branch (wire and a clock gate) scale differently to
+FF, which left the free tree about 60 ps late there. Padding each group
+halfway between what the two corners ask brought the skew to 76.7 ps at SS
+and 45.9 ps at FF, and the next repair needed 28,051 buffers for 25,266
+endpoints.
+
+::
+
+   [INFO RSZ-0046] Found 30680 endpoints with hold violations.        (padded at SS)
+   [INFO RSZ-0032] Inserted 26033 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   [INFO RSZ-0046] Found 25266 endpoints with hold violations.        (padded for both corners)
+   [INFO RSZ-0032] Inserted 28051 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The ingress inputs keep about -42 ps of hold at FF: the port registers sit
+in the free tree, which is 14 to 17 ps after the mean, and the repair left
+these paths alone. Hold repair at global route made no progress on 4,763
+endpoints in ten minutes and was taken out of that stage.
+
+Global and detailed routing
+---------------------------
+
+Global routing found no overflow, with 21% of the tracks used (34% on M2,
+40% on M3). Detailed routing of 150,000 instances took 45 GB at 10 threads,
+and its first pass alone took 25 minutes and left 37,062 violations. The
+second pass went at the same rate, so within this session the routing was
+stopped after one pass (``ROUTE_PASSES=1 ANTENNA_ROUNDS=0``). The database
+is routed but not clean, and the DRC and routing checks fail on it.
+
+@ROUTE_RESULTS@
+
+What stays open
+---------------
+
+- Detailed routing to convergence, with the default of 30 passes and
+  antenna repair. Most of the time goes to the 28,000 hold buffers, which a
+  stitch by clock group would largely remove, since chain neighbours would
+  then share their clock path.
+- Hold at the ingress inputs, and the ready path of L2.
+- The insertion delay (L3) and the rate-switch hazard of L1.
