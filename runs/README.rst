@@ -80,4 +80,24 @@ FF, with its TNS. Cell area counts the SRAMs.
      -
      - 34,521
      - ``route.rst``
-@ROUTE_ROW@
+   * - route-1
+     - cts-5
+     - detailed route (two passes), fill, GDS, sign-off
+     - -83.1
+     - -138
+     - -40.9 (TNS -30,930)
+     - 0
+     - 4,799 router, 67 deck
+     - 34,521
+     - ``route.rst``, ``signoff.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at 922603e, the RTL of every run from place-3 on. Its
+standard-cell area after scan replacement is 18,925.1 um2 and the eight
+SRAMs take 11,235.8 um2, so 52% starting utilization with height 1.4 times
+width gives a core of 203.472 by 285.120 um and a die of 207.792 by
+289.440 um (``build/flow/logs/floorplan.log`` of route-1). Later RTL changes
+need a reason from a report, a review or a failing test; design review L2
+and L3 are the first two.

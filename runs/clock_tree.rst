@@ -1,7 +1,7 @@
 Clock tree
 ==========
 
-The tree was built in five runs on the placed database of place-3 (after the
+The tree was built in six runs on the placed database of place-3 (after the
 chain fix below, on its re-stitched copy), each judged at placement parasitics
 in ``func25`` at SS. The mean is the mean latency of the core registers from
 ``ref25_clk`` (midpoint of early and late, as the port budgets count it).
@@ -39,15 +39,20 @@ in ``func25`` at SS. The mean is the mean latency of the core registers from
      - larger clusters for the clock gates' tree (16 gates, 100 um), groups later than the median by
        60 ps left late and named, two padding rounds
      - 529.2
-     - the gated groups themselves (see below)
+     - the gated groups themselves (see below); padded at SS alone, the free tree came about 60 ps
+       late at FF, and hold repair stopped at its buffer limit (``route.rst``)
+   * - cts-6
+     - each group padded halfway between what the slow and the fast corner ask
+     - 524.7
+     - the same gated groups; this is the tree of route-1
 
 The builder's latency balancing delays every branch to its slowest gated one,
 and it did that ahead of the clock gates' own tree too. Its delay buffers are
 taken out in the clock tree stage, and each group of registers (the free tree
 and each of the 233 groups behind a clock gate) is padded with BUFx2 at its
-entry up to the latest ordinary group. 970 buffers were added in cts-5.
+entry up to the latest ordinary group, 968 buffers in cts-6.
 
-Where the latency goes in cts-5, for a register behind a clock gate:
+Where the latency goes in cts-6, for a register behind a clock gate:
 
 .. list-table::
    :header-rows: 1
@@ -68,32 +73,65 @@ their path sets the mean. Reaching 420 ps needs the clock gates much nearer
 the root (fewer, larger gates, or gates cloned into a shallower tree), which
 is an RTL and tree change for the next pass. The insertion target stays open.
 
-Figures of cts-5 by ``scripts/clock_tree_figures.tcl`` on ``9_cts.odb``
-(latency of the active edge, late, placement parasitics):
+Figures by ``scripts/clock_tree_figures.tcl`` (latency of the active edge,
+late), first on the tree database with placement parasitics, then on the
+routed database of route-1 with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Run
+     - Mode
      - Corner
      - Mean (ps)
      - Skew (ps)
      - Port registers from the mean (ps)
-   * - ``func25``
+   * - cts-5
+     - ``func25``
      - SS
      - 543.6
      - 88.0
      - 27.9
-   * - ``func10``
-     - SS
-     - 545.2
-     - 88.9
-     - 27.9
-   * - ``func25``
+   * - cts-5
+     - ``func25``
      - FF
      - 339.9
      - 57.9
      - 24.8
+   * - cts-6
+     - ``func25``
+     - SS
+     - 539.0
+     - 76.7
+     - 14.4
+   * - cts-6
+     - ``func25``
+     - FF
+     - 337.3
+     - 45.9
+     - 17.3
+   * - route-1
+     - ``func25``
+     - SS
+     - 498.4
+     - 94.2
+     - 26.5
+   * - route-1
+     - ``func10``
+     - SS
+     - 499.8
+     - 94.2
+     - 26.5
+   * - route-1
+     - ``func25``
+     - FF
+     - 311.7
+     - 58.6
+     - 24.3
+
+With extracted parasitics the mean is about 40 ps lower than the placement
+estimate and the skew 17 ps higher; the difference was not analysed further
+in this pass. Skew, insertion and the port registers stay open.
 
 The two references reach the core registers within 1.6 ps of each other,
 since their pins are neighbours and both run straight north to the switch.

@@ -41,12 +41,39 @@ Global and detailed routing
 
 Global routing found no overflow, with 21% of the tracks used (34% on M2,
 40% on M3). Detailed routing of 150,000 instances took 45 GB at 10 threads,
-and its first pass alone took 25 minutes and left 37,062 violations. The
-second pass went at the same rate, so within this session the routing was
-stopped after one pass (``ROUTE_PASSES=1 ANTENNA_ROUNDS=0``). The database
-is routed but not clean, and the DRC and routing checks fail on it.
+and its first pass alone took 25 minutes and left 37,062 violations. To
+leave time for the sign-off within the session, the router was bounded with
+``ROUTE_PASSES=1 ANTENNA_ROUNDS=0``, which ran the first pass and one
+optimization pass (60 minutes in all, 47 GB at the peak, so swap was added
+to the machine for the run). The database is routed but not clean.
 
-@ROUTE_RESULTS@
+::
+
+   [INFO DRT-0199]   Number of violations = 37062.     (first pass)
+   [INFO DRT-0199]   Number of violations = 4799.      (after the first optimization pass)
+   Metal Spacing       92     96      0    819      0     48      0     39      0      0
+   Short                0    140      2    156      0     13      0      1      0      0
+   Total number of vias = 1439637.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+   * - router violations
+     - 4,799
+   * - wire length
+     - 914,550 um after the first pass
+   * - DRC markers (deck, judged rules)
+     - 67
+   * - LVS shorts
+     - 150
+   * - setup WNS, ``func25`` at SS (sign-off)
+     - -83.1 ps on 7 endpoints
+   * - hold WNS, ``func25`` at FF (sign-off)
+     - -40.9 ps on 3,551 endpoints
+   * - instances with fill
+     - 148,482 standard cells and 180,501 fill cells
 
 What stays open
 ---------------

@@ -14,7 +14,64 @@ mutants again afterwards.
    * - Check
      - Verdict
      - Figures and notes
-@ROWS@
+   * - lock
+     - pass
+     - the limits equal the locked copy
+   * - design, bench
+     - pass
+     - 11 runs; latency 16 cycles, line rate 100%, switch time error 479 ps
+   * - coverage
+     - pass
+     - lines and branches above 90%
+   * - mutants
+     - pass
+     - survivors 18 and 100 (design review, mutants in the README)
+   * - gatesim
+     - pass
+     - 22 of 22 runs on the synthesized and final netlists
+   * - size
+     - pass
+     - 109,675 cells after synthesis, under 1.5 times the plan
+   * - equiv, rtl
+     - pass
+     - final netlist equal to synthesis (6 of 6) and to the RTL (7 of 7); 64 of 91,197 points of the aligner CRC rest on 20,000 random cycles
+   * - structure
+     - pass
+     - ``htrans[0]`` listed as unread, four lockup latches listed
+   * - crossings
+     - pass
+     - 17 of 17 schemes, with chains no longer ending on a first stage
+   * - placement, macros, grid
+     - pass
+     - 
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - parasitics, corners
+     - pass
+     - one set of RC rules serves both corners
+   * - power, ir
+     - pass
+     - 100 mW on the workload (SRAMs 58 mW, an estimate from their Liberty and 4 mW each), static drop 0.93% (5.9 mV) with ideal supplies on the M7 pins
+   * - slack
+     - fail
+     - setup -83 ps in ``func25`` at SS on 7 endpoints (``aggM_ready`` into the output clock gate); hold -55 ps at SS, -40 ps at TT and -41 ps at FF in ``func25`` (3,551 endpoints at FF), -186 ps in ``func10`` (10G enable into the time counter), -186 ps in ``shift`` (bridge request into its synchronizer)
+   * - electrical
+     - fail
+     - slew up to 0.78 ns against 0.32 ns on ``scan_clk`` into the hclk test mux, 129 pins at SS
+   * - drc
+     - fail
+     - 67 markers on M4, V4 and V5 in 122 of 609 windows; 56,238 markers in rules that stock blocks also break are not judged
+   * - lvs
+     - fail
+     - 150 shorts, from the unfinished routing; no device extraction for ASAP7
+   * - clocks
+     - fail
+     - port registers within the sign-off's band; clock slew up to 162 ps at TT against 60 ps on the 13 clock pins of the switch (the reference wire from the pin buffer)
+   * - sdc
+     - pass
+     - 32 of 32
+@MORE_ROWS@
 
 The own checks ran on the same database (``make own-checks``), and each was
 seen to refuse its bad input (``make own-checks-bad``):
@@ -39,7 +96,7 @@ seen to refuse its bad input (``make own-checks-bad``):
      - shortest phase 427 ps at the switch output and at a register clock, both directions and across core resets; refuses a bypassed hold-off and a 400 ps reference
    * - rate switch with SDF
      - reported
-     - @SDF@
+     - SS: shortest high 447 ps and low 407 ps at the switch output, 471 ps and 383 ps at a register clock, no phase under 50 ps (SS run on the final netlist; the FF run did not finish in the session). An earlier SS run on the tree database showed a 61 ps low phase after a core reset in the middle of a switch (design review L1).
    * - design figures (``design_figures.tcl``)
      - pass
      - SLVT 7.77%, starting utilization 51.99%, aspect 1.4013

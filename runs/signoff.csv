@@ -1,0 +1,2 @@
+name,figure,value
+tarsier_tsi,synth_cells,109667

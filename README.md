@@ -74,7 +74,7 @@ Closed:
   that chip integration receives (`build/figures/clock_tree.csv`).
 - Sign-off checks that pass on route-1: lock, design, bench, coverage,
   mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, parasitics, corners, power and IR drop.
+  macros, grid, parasitics, corners, sdc, power and IR drop.
 
 Open, each with its figure in `signoff/pending` and its cause in
 `runs/signoff.rst`:
@@ -88,7 +88,9 @@ Open, each with its figure in `signoff/pending` and its cause in
   proofs.
 - Clock tree: skew 94.2 ps against 80, mean insertion 498 ps against 420
   (review L3), port registers up to 26.5 ps from the mean against 10.
-- `scan_clk` slew up to 0.78 ns: it needs a buffer at its pin.
+- `scan_clk` slew up to 0.78 ns: it needs a buffer at its pin. The clock
+  pins of the switch see 162 ps at TT against 60 ps: each reference needs a
+  second buffer beside the switch.
 - Under SDF delays at SS, a core reset in the middle of a switch to 10G
   gives one 61 ps low phase (review L1). The zero-delay check that the
   specification sets passes.
