@@ -22,10 +22,10 @@ mutants again afterwards.
      - 11 runs; latency 16 cycles, line rate 100%, switch time error 479 ps
    * - coverage
      - pass
-     - lines and branches above 90%
+     - 99.65% of lines, 98.9% of branches
    * - mutants
      - pass
-     - survivors 18 and 100 (design review, mutants in the README)
+     - 96.7% of all and 80% of control mutants before the new checks; afterwards only 18 and 100 survive
    * - gatesim
      - pass
      - 22 of 22 runs on the synthesized and final netlists
@@ -71,7 +71,22 @@ mutants again afterwards.
    * - sdc
      - pass
      - 32 of 32
-@MORE_ROWS@
+   * - constrained, exceptions
+     - pass
+     - 42 exceptions on 14,242 endpoints, each with its reason
+   * - routing
+     - fail
+     - 3 of 26 rule items pass: 1,509 end-of-line keep-out markers on M2, 299 end-of-line spacing on M2, cut spacing on V3 and V4, two cut shorts on V2, all from the unfinished routing
+   * - goals
+     - error
+     - the group that ran goals had no bench figures; the bench group measured latency 16, line rate 100% and switch time error 479 ps, within every goal, but goals was not run beside it
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     - nothing is frozen, no committed view is listed, no hardened block, no project fault
+   * - record
+     - written
+     - ``runs/signoff.csv`` from a run of lock, size, slack, power and ir with ``--record``: setup -0.083 ns, hold -0.186 ns, power 99.96 mW, 109,667 synthesized cells
+
 
 The own checks ran on the same database (``make own-checks``), and each was
 seen to refuse its bad input (``make own-checks-bad``):
@@ -96,7 +111,7 @@ seen to refuse its bad input (``make own-checks-bad``):
      - shortest phase 427 ps at the switch output and at a register clock, both directions and across core resets; refuses a bypassed hold-off and a 400 ps reference
    * - rate switch with SDF
      - reported
-     - SS: shortest high 447 ps and low 407 ps at the switch output, 471 ps and 383 ps at a register clock, no phase under 50 ps (SS run on the final netlist; the FF run did not finish in the session). An earlier SS run on the tree database showed a 61 ps low phase after a core reset in the middle of a switch (design review L1).
+     - SS: shortest high 447 ps and low 407 ps at the switch output, 471 ps and 383 ps at a register clock, no phase under 50 ps. FF: 440 ps and 414 ps at the switch output, 448 ps and 406 ps at the register clock. An earlier SS run on the tree database showed a 61 ps low phase after a core reset in the middle of a switch (design review L1).
    * - design figures (``design_figures.tcl``)
      - pass
      - SLVT 7.77%, starting utilization 51.99%, aspect 1.4013

@@ -50,7 +50,8 @@ in `runs/signoff.rst`.
 | Latency of a 64-byte frame | at most 20 cycles | 16 | bench `single`, figure latency_cycles |
 | Line rate, 64-byte frames on all ports | 100% | 100% | bench `workload`, figure line_rate_pct |
 | Time error after a rate switch | at most 2000 ps | 479 ps | bench `rate_switch`, figure switch_time_error_ps |
-| Coverage | 90% of lines and branches | passes (`signoff coverage`) | signoff coverage |
+| Coverage | 90% of lines and branches | 99.65% lines, 98.9% branches (testbench before the last mutant checks) | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% before the last checks; mutants 92, 94 and 96 caught since | signoff mutants |
 | Equivalence | final netlist equal to synthesis and RTL | passes | signoff equiv, rtl |
 | Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim |
 
@@ -74,13 +75,16 @@ Closed:
   that chip integration receives (`build/figures/clock_tree.csv`).
 - Sign-off checks that pass on route-1: lock, design, bench, coverage,
   mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, parasitics, corners, sdc, power and IR drop.
+  macros, grid, parasitics, corners, sdc, constrained, exceptions, power
+  and IR drop. The goals check erred in the group that lacked the bench
+  figures; the bench's figures lie within every goal.
 
 Open, each with its figure in `signoff/pending` and its cause in
 `runs/signoff.rst`:
 
 - Detailed routing stopped after two passes (4,799 router violations), so
-  DRC (67 markers) and LVS (150 shorts) fail. The default flow runs 30 passes
+  routing (about 2,350 rule markers), DRC (67 markers) and LVS (150 shorts)
+  fail. The default flow runs 30 passes
   and antenna repair.
 - Setup -83 ps where `aggM_ready` enables the output clock gate (review L2,
   an RTL change). Hold misses at FF on the ingress inputs and the shift
@@ -136,5 +140,7 @@ Verilator, KLayout with its Python module (`$PYTHON_EXE`), and Python 3.
 | `make picture` | `runs/layout.png` from the final database |
 
 The flow uses 8 threads (`THREADS=N`), and detailed routing 10
-(`ROUTE_THREADS`); results repeat exactly at a fixed thread count. @CI_TIME@
+(`ROUTE_THREADS`). A second placement at the same thread count gave the
+same netlist bit for bit. `make ci` took 23.5 minutes on a clean clone of f4fa4ba,
+the commit that adds the route-1 records; its early sign-off run took 7.7 minutes of that.
 `build/` is created by the first run and holds every result.
