@@ -84,8 +84,7 @@ Open, each with its figure in `signoff/pending` and its cause in
 
 - Detailed routing stopped after two passes (4,799 router violations), so
   routing (about 2,350 rule markers), DRC (67 markers) and LVS (150 shorts)
-  fail. The default flow runs 30 passes
-  and antenna repair.
+  fail. The default flow runs 30 passes and antenna repair.
 - Setup -83 ps where `aggM_ready` enables the output clock gate (review L2,
   an RTL change). Hold misses at FF on the ingress inputs and the shift
   paths, and in `func10` and `shift` on paths that need exceptions with
