@@ -25,7 +25,7 @@ mutants again afterwards.
      - 99.65% of lines, 98.9% of branches
    * - mutants
      - pass
-     - 96.7% of all and 80% of control mutants before the new checks; afterwards only 18 and 100 survive
+     - 96.7% of all and 80% of control mutants before the new checks, 96.7% and 95% after them, with survivors 18 and 100
    * - gatesim
      - pass
      - 22 of 22 runs on the synthesized and final netlists

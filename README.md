@@ -25,7 +25,8 @@ cells without a unit name (clock and repair buffers among them) light grey.
 ## Targets and results
 
 Figures come from run route-1 (`runs/route.rst`): RTL of 922603e, flow and
-testbench of the commit that adds this table, with detailed routing bounded
+testbench of the commit that adds this table (coverage and mutants from a
+run on the last commit), with detailed routing bounded
 to its first two passes (`make route ROUTE_PASSES=1 ANTENNA_ROUNDS=0`). The
 sign-off command ran on that database in groups side by side (`signoff run
 --only`), because one whole run did not fit in the session; its verdicts are
@@ -50,8 +51,8 @@ in `runs/signoff.rst`.
 | Latency of a 64-byte frame | at most 20 cycles | 16 | bench `single`, figure latency_cycles |
 | Line rate, 64-byte frames on all ports | 100% | 100% | bench `workload`, figure line_rate_pct |
 | Time error after a rate switch | at most 2000 ps | 479 ps | bench `rate_switch`, figure switch_time_error_ps |
-| Coverage | 90% of lines and branches | 99.65% lines, 98.9% branches (testbench before the last mutant checks) | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% before the last checks; mutants 92, 94 and 96 caught since | signoff mutants |
+| Coverage | 90% of lines and branches | 99.65% lines, 98.9% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%, survivors 18 and 100 | signoff mutants |
 | Equivalence | final netlist equal to synthesis and RTL | passes | signoff equiv, rtl |
 | Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim |
 
