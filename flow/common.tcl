@@ -22,7 +22,7 @@ proc read_physical {} {
   read_lef $platform_dir/lef/fakeram_256x128.lef
 }
 
-# the platform's issue of each library, since the fast SIMPLE cells also come in a later one that
+# the platform's release of each library, since the fast SIMPLE cells also come in a later one that
 # the platform does not use. The slow corner alone up to placement, and the fast corner beside it from the clock tree on for hold
 proc read_libraries {{corners SS}} {
   global platform_dir vt_suffixes vt_names
@@ -34,8 +34,8 @@ proc read_libraries {{corners SS}} {
     set flag [expr {$several ? [list -corner $corner] : {}}]
     foreach vt $vt_suffixes {
       set name [dict get $vt_names $vt]
-      foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-        read_liberty {*}$flag $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_$issue
+      foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty {*}$flag $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_$release
       }
     }
     read_liberty {*}$flag $platform_dir/lib/NLDM/fakeram_256x128.lib
