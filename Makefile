@@ -66,8 +66,11 @@ $(BUILD)/8_place.odb: $(BUILD)/7_stitch.odb flow/place.tcl $(STAGE_COMMON)
 $(BUILD)/9_cts.odb: $(BUILD)/8_place.odb flow/cts.tcl $(STAGE_COMMON)
 	$(call stage,cts)
 
-$(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl $(STAGE_COMMON)
+# repair in func25, then hold in func10 and shift, each in a session of its own mode
+$(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl flow/mode_hold.tcl $(STAGE_COMMON)
 	$(call stage,cts_repair)
+	MODE=func10 STAGE_IN=10_cts_repair_func25 STAGE_OUT=10_cts_repair_func10 $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/logs/mode_hold_func10.log
+	MODE=shift STAGE_IN=10_cts_repair_func10 STAGE_OUT=10_cts_repair $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/logs/mode_hold_shift.log
 
 $(BUILD)/11_global_route.odb: $(BUILD)/10_cts_repair.odb flow/global_route.tcl $(STAGE_COMMON)
 	$(call stage,global_route)

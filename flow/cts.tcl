@@ -106,6 +106,24 @@ foreach port {ref25_clk ref10_clk} {
   [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
+# That run of 142 um left 162 ps of slew at TT on the 13 clock pins of the switch, against 60 ps. A
+# second strong buffer beside the switch drives them, and the pin buffer drives only its input.
+foreach port {ref25_clk ref10_clk} {
+  set pin_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set run [[$pin_buffer findITerm Y] getNet]
+  insert_buffer -net [$run getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name ${port}_switch_buffer \
+    -net_name ${port}_switch -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu - 2.0}]]
+  set feed [[$pin_buffer findITerm Y] getNet]
+  $feed setSigType CLOCK
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      set switch_net [[[$iterm getInst] findITerm Y] getNet]
+      $switch_net setSigType CLOCK
+      puts "$port: [plain_name [$iterm getInst]] beside the switch drives [llength [$switch_net getITerms]] pins"
+    }
+  }
+}
+
 # an ungated leaf net reaches the core root through clock buffers alone
 proc is_ungated_core_leaf {net} {
   while {1} {

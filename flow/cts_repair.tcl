@@ -12,7 +12,10 @@ set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
 
+# the case analysis on test_mode and scan_en hides their loads from repair, so both are free for it
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -31,7 +34,8 @@ check_macros
 check_supply_pins
 estimate_parasitics -placement
 
-save_stage 10_cts_repair
+# hold in func10 and shift follows in a session of each mode (mode_hold.tcl)
+save_stage 10_cts_repair_func25
 
 set report $build_dir/reports/cts_repair.rpt
 file mkdir [file dirname $report]

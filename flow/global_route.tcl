@@ -15,8 +15,11 @@ file mkdir [file dirname $congestion]
 global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 
-# repair with routed wire lengths, rerouting only the nets that the repairs touched
+# repair with routed wire lengths, rerouting only the nets that the repairs touched; test_mode and
+# scan_en are free for it, since their case analysis hides their loads
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -27,6 +30,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental
 detailed_placement
+join_switch_requests
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 

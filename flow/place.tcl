@@ -5,13 +5,25 @@ read_constraints $flow_sdc
 check_constrained
 set_dont_use $dont_use_cells
 
-# the case analysis on scan_en hides its load of every scan flop from repair, so it is freed here to
-# get a buffer tree, and held again for the report
-unset_case_analysis [get_ports scan_en]
+# buffer_ports leaves out the inputs under case analysis, so test_mode and scan_en get their pin
+# buffer here. The case analysis also hides their loads from repair (test_mode alone drove six pins
+# across the core unbuffered, with 0.78 ns of slew), so both are freed here to get a buffer tree;
+# test_mode is held again for the timing repair, and scan_en for the report
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {test_mode scan_en} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 
 repair_design
+# freed, test_mode lets the reset input reach the core through the reset synchronizers' test bypass
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,40 @@
+source flow/common.tcl
+
+# Hold in a mode that the flow's constraints (func25) do not time, in a session of that mode, since
+# one session holds one set of constraints. func10 times the 10G enable of the switch into the core
+# registers on the same reference, and shift times the crossings between the core and hclk trees,
+# which scan_clk drives through two test muxes. Delay on these paths costs nothing in func25, where
+# they are bounded crossings.
+set mode $::env(MODE)
+open_stage $::env(STAGE_IN) {SS FF}
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set report $build_dir/reports/mode_hold_$mode.rpt
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "$mode before repair"
+close $channel
+report_worst_slack -min >> $report
+report_worst_slack -max >> $report
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set channel [open $report a]
+puts $channel "$mode after repair"
+close $channel
+report_worst_slack -min >> $report
+report_worst_slack -max >> $report
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+
+save_stage $::env(STAGE_OUT)
