@@ -29,14 +29,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # each chain runs north up the west half of its strip and back south down the east half, core flops
 # first, then the hclk flops behind a lockup latch. No chain may end on a synchronizer's first stage,
-# whose output must reach its second stage alone.
+# whose output must reach its second stage alone. Where no hclk flop of the strip may end it, the hclk
+# flops come first and the core flops behind the latch, which the latch serves as well, since it is
+# clocked by the flop ahead of it.
 proc last_not_first_stage {segment} {
   for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
     if {![is_first_stage [lindex $segment $index 0]]} {
       return [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
     }
   }
-  utl::error FLW 21 "every flop at the end of a chain is a synchronizer's first stage"
+  return ""
 }
 
 set orders {}
@@ -56,12 +58,24 @@ foreach strip $strips {
   set south [lsort -integer -decreasing -index 2 [lrange $core_flops $split end]]
   set core_flops [concat $north $south]
   set hclk_flops [lsort -integer -decreasing -index 2 $hclk_flops]
+  set order ""
   if {[llength $hclk_flops]} {
-    set hclk_flops [last_not_first_stage $hclk_flops]
-  } else {
-    set core_flops [last_not_first_stage $core_flops]
+    set ending [last_not_first_stage $hclk_flops]
+    if {[llength $ending]} {
+      set order [concat $core_flops $ending]
+    }
   }
-  lappend orders [concat $core_flops $hclk_flops]
+  if {$order eq ""} {
+    set ending [last_not_first_stage $core_flops]
+    if {![llength $ending]} {
+      utl::error FLW 21 "every flop that could end chain [llength $orders] is a synchronizer's first stage"
+    }
+    set order [concat $hclk_flops $ending]
+    if {[llength $hclk_flops]} {
+      puts "chain [llength $orders]: hclk flops first, since none of them may end it"
+    }
+  }
+  lappend orders $order
 }
 
 proc output_net {inst pin} {
