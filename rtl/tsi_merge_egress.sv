@@ -36,7 +36,7 @@ module tsi_merge_egress (
   logic ending_seen;
   logic from_bypass;
   logic from_entry;
-  logic output_load;
+  logic output_clk;
   logic reset_seen = 1'b0;
 
   assign word = {word_sop, word_eop, word_empty, word_data};
@@ -98,28 +98,25 @@ module tsi_merge_egress (
   assign next_data = {128{from_bypass}} & word_data | {128{from_entry}} & head_word[127:0];
 
   // output flops and read pointer
-  // They load through their own enables rather than behind a clock gate:
-  // agg_ready comes from the port late in the cycle, and a gate's clock pin
-  // sits ahead of its registers in the tree, which left the gate's enable
-  // check short by up to 83 ps at SS (design review L2).
-  assign output_load = agg_ready || opening;
+  tsi_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (agg_ready || opening),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      read_pointer <= reset ? 5'd0 : read_pointer + 5'(offered);
-      read_select <= reset ? 16'd1 : offered ? {read_select[14:0], read_select[15]} : read_select;
-      {agg_valid, agg_sop, agg_eop, agg_empty} <= next_flags;
-      agg_data <= next_data;
-    end
+  always_ff @(posedge output_clk) begin
+    read_pointer <= reset ? 5'd0 : read_pointer + 5'(offered);
+    read_select <= reset ? 16'd1 : offered ? {read_select[14:0], read_select[15]} : read_select;
+    {agg_valid, agg_sop, agg_eop, agg_empty} <= next_flags;
+    agg_data <= next_data;
   end
 
   // Internal copies of the valid and eop flags keep the port flops free to
   // sit at their pins.
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      idle <= !next_flags[6];
-      offered_eop <= next_flags[6] && next_flags[4];
-    end
+  always_ff @(posedge output_clk) begin
+    idle <= !next_flags[6];
+    offered_eop <= next_flags[6] && next_flags[4];
   end
 
   // moves and sent frames
