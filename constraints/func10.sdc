@@ -35,5 +35,9 @@ set_false_path -hold -from [get_cells u_registers.u_rate_select.q*] -to [get_cel
 # The delays give the timer the launch and capture that the cut removes.
 set_input_delay -clock $core_clock 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock $core_clock 0.0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# A chain that starts on the hclk tree makes scan_in a crossing into hclk, and a crossing keeps a
+# bound rather than a cut: one core period, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] [get_property [get_clocks $core_clock] period]
+set_false_path -hold -from [get_ports {scan_in[*]}]
