@@ -232,12 +232,12 @@ with the fix that the next pass makes.
    * - L1
      - A core reset in the middle of a switch to 10G, with SDF delays at SS: the 10G second stage (``rate_10g``) reaches the 25G request gate through nine fanout buffers, 1,114 ps after its ref10 edge against 562 ps for the first stage, so for about 490 ps the request sees both 10G stages low and one 25G pulse starts 61 ps after the last 10G pulse.
      - high
-     - open: the request gates must see both stages of the other branch with matched delay, from a local copy of each enable ahead of the fanout tree, with a bound on the two paths in the constraints.
+     - mended in the flow (global route stage): each input of a request gate that reaches a stage of the other branch through buffers alone is joined to that stage's own output, so the gate no longer reads ``rate_10g`` past its fanout tree (8 buffers on the route-2 netlist). The bound on the two paths stays the one-period max delay. In the SS SDF run of route-2, with 16 core resets in a switch, no phase at the switch output or a register clock was under 388 ps.
      - rate-switch SDF run at SS (reported, not judged); the zero-delay run cannot show it
    * - L2
      - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
      - medium
-     - open: the ready path loads the output flops through their enables, or the gate is split into clones at the leaves.
+     - open. The output flops on their own enables were tried in run route-2 and made it worse: the ready path then reaches 160 D inputs through an OR, three buffer levels and the merged select logic, and the free-tree output registers came 61 ps ahead of the mean, so setup fell to -139 ps on the output data flops. That RTL is reverted. Next: the gate split into one per slice of the output register, or clones at the leaves, so that each gate's clock pin sits one gate delay ahead of its registers.
      - sign-off slack in ``func25``
    * - L3
      - Three quarters of the registers sit behind 233 clock gates that the tree reaches through its own levels, so the mean core latency is about 540 ps against 420.

@@ -271,8 +271,9 @@ Clock tree
 The switch and the core test mux are placed at the centre of the core, where
 the core tree has its root. The two reference pins are neighbours in the
 middle of the south edge. Each drives one BUFx12f at the pin, and both run
-straight north to the switch, so that the two functional modes see the same
-tree within a few picoseconds. The switch's gates, its OR and the test mux
+straight north to a second BUFx12f beside the switch, which drives the
+switch's clock pins, so that the two functional modes see the same tree within
+a few picoseconds and those pins keep their clock slew limit. The switch's gates, its OR and the test mux
 are LVT cells at a higher drive than the wrappers name, and every clock gate
 is an ICGx2 in LVT.
 
@@ -290,6 +291,17 @@ registers of its channel.
 
 The core registers' mean latency is given to chip integration per mode by
 ``scripts/clock_tree_figures.tcl`` (``build/figures/clock_tree.csv``).
+
+The request gate of each branch reads both stages of the other branch's
+synchronizer straight from the stages' own outputs, ahead of the fanout
+buffers that ``rate_10g`` gets across the core, so that the two stages reach
+it with matched delay.
+
+Hold is repaired in each mode, since each times paths that the others do not:
+``func25`` after the tree, then ``func10`` (the 10G enable into the core
+registers on the same reference) and ``shift`` (the crossings between the
+core and ``hclk`` trees that ``scan_clk`` drives through both test muxes),
+each in a session with that mode's constraints.
 
 Resets
 ------
@@ -338,7 +350,9 @@ The 16 chains are stitched by placement after global placement and lie
 within 10% of each other in length. A DLLx1 lockup latch is placed wherever a
 chain passes between the core tree and the ``hclk`` tree, in either
 direction, because the two trees have different insertion delays in shift
-mode. Clock gates take
+mode. A chain takes its core flops first and its ``hclk`` flops behind the
+latch, or the other way round where none of its ``hclk`` flops may end it.
+``test_mode`` and ``scan_en`` each have a buffer at their pin. Clock gates take
 ``scan_en`` on SE. No chain ends on a synchronizer's first stage. The stitch
 takes a flop as a first stage when its D comes, through repeaters or through
 up to six cells of logic, from ``core_rst_n``, ``pps_in``, ``time_load_in``

@@ -90,14 +90,28 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 4,799 router, 67 deck
      - 34,521
      - ``route.rst``, ``signoff.rst``
+   * - route-2
+     - 9f31a8e (output flops on enables, reverted at b659ae5)
+     - ``make signoff`` from a clean checkout of a48b452: every stage, the
+       whole sign-off, the own checks
+     - -122.1
+     - -25,410
+     - -17.9 (TNS -386); -110.2 in ``shift`` at SS
+     - 0
+     - 0 router, 0 deck
+     - 35,274
+     - ``route_2.rst``
 
 RTL freeze
 ----------
 
-The RTL is frozen at 922603e, the RTL of every run from place-3 on. Its
-standard-cell area after scan replacement is 18,925.1 um2 and the eight
-SRAMs take 11,235.8 um2, so 52% starting utilization with height 1.4 times
-width gives a core of 203.472 by 285.120 um and a die of 207.792 by
+The RTL is frozen at 922603e, the RTL of every run from place-3 on but
+route-2. Its standard-cell area after scan replacement is 18,925.1 um2 and
+the eight SRAMs take 11,235.8 um2, so 52% starting utilization with height
+1.4 times width gives a core of 203.472 by 285.120 um and a die of 207.792 by
 289.440 um (``build/flow/logs/floorplan.log`` of route-1). Later RTL changes
-need a reason from a report, a review or a failing test; design review L2
-and L3 are the first two.
+need a reason from a report, a review or a failing test. Route-2 ran one, for
+design review L2: the output flops of the merges on their own enables
+(9f31a8e, 18,994.3 um2 and a core of 203.904 by 285.120 um). Setup got worse
+(``route_2.rst``), and b659ae5 takes the RTL back to 922603e. L2 and L3 stand
+as reasons for a later change.

@@ -1,6 +1,8 @@
 First routed pass
 =================
 
+Route-2 (``route_2.rst``) followed with the misses below mended or tried.
+
 The tree of cts-5 (``clock_tree.rst``) was repaired, routed globally and
 then in detail, filled, streamed to GDS and judged by the sign-off command
 and the project's own checks. All figures below are from the RTL of
