@@ -17,24 +17,24 @@ estimate_parasitics -placement
 
 set report $build_dir/reports/mode_hold_$mode.rpt
 file mkdir [file dirname $report]
-set channel [open $report w]
-puts $channel "$mode before repair"
-close $channel
-report_worst_slack -min >> $report
-report_worst_slack -max >> $report
-report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+close [open $report w]
+proc report_hold {title} {
+  global report
+  set channel [open $report a]
+  puts $channel $title
+  close $channel
+  report_worst_slack -min >> $report
+  report_worst_slack -max >> $report
+  report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+}
+report_hold "$mode before repair"
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-set channel [open $report a]
-puts $channel "$mode after repair"
-close $channel
-report_worst_slack -min >> $report
-report_worst_slack -max >> $report
-report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_hold "$mode after repair"
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
 save_stage $::env(STAGE_OUT)
