@@ -16,9 +16,12 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion -verb
 estimate_parasitics -global_routing
 
 # repair with routed wire lengths, rerouting only the nets that the repairs touched; test_mode and
-# scan_en are free for it, since their case analysis hides their loads
+# scan_en are free for it, since their case analysis hides their loads. Route-2's sign-off read 56
+# pins over the 0.32 ns slew limit at SS on routed signal nets (up to 0.43 ns, hrdata flops driving
+# their port and the next chain's SI among them), where this repair had met the limit on global
+# route's estimate: the margins leave room for the extracted wires.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
