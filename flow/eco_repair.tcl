@@ -1,0 +1,113 @@
+source flow/common.tcl
+
+# The last repairs, on the routed database with its own extracted wires, one session a mode as in
+# the hold repair after the tree: func25 repairs slew, capacitance, setup and hold; func10 and
+# shift repair hold only. New and resized cells are legalized beside locked old ones; the routing
+# session (eco_route.tcl) then routes again only the nets that these sessions touched.
+set mode $::env(MODE)
+open_stage $::env(STAGE_IN) {SS FF}
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+  # as in mode_hold.tcl: an ICG whose SE is held at 1 passes no clock in OpenSTA, so the scan
+  # flops' SE pins carry the case analysis, not the scan_en port
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  if {![llength $scan_enables]} { utl::error FLW 61 "no scan flop SE pins found for shift" }
+  set_case_analysis 1 $scan_enables
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# the routed database's pins and places, kept by the first session for the routing session
+set routed_state $build_dir/eco_routed_state.tcl
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# parasitics extracted from the routed wires, one set of rules for both corners as in the final
+# stage; the later sessions read the same file, so the few nets that an earlier session made have
+# no parasitics there
+set spef $build_dir/eco_routed.spef
+if {$::env(FIRST) eq "1"} {
+  set channel [open $routed_state w]
+  puts $channel [list set places [instance_places]]
+  puts $channel [list set pins [net_pins]]
+  close $channel
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef -corner SS $spef
+read_spef -corner FF $spef
+
+set report $build_dir/reports/eco_$mode.rpt
+file mkdir [file dirname $report]
+close [open $report w]
+proc report_eco {title} {
+  global report
+  set channel [open $report a]
+  puts $channel $title
+  close $channel
+  report_worst_slack -max >> $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -corner SS -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+}
+report_eco "$mode: routed, extracted"
+
+set places_before [instance_places]
+if {$mode eq "func25"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+# a hold repair that runs out of its share of buffers says so, and the report shows what is left
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  puts "eco: $mode hold repair stopped: $message"
+}
+
+# only the new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]} {
+    if {[lindex [dict get $places_before [$inst getName]] 3] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+report_eco "$mode: after the repairs, new nets without parasitics"
+save_stage $::env(STAGE_OUT)
