@@ -18,6 +18,23 @@ foreach port {test_mode scan_en} {
     -net_name ${port}_buffered -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Synthesis leaves one tie cell a constant: in route-3 one TIEHIx1 drove the 67 tied-off set and
+# reset pins of the reset synchronizers across the die, 0.51 ns of slew at SS against 0.32 ns. Each
+# tied pin gets a tie cell of its own beside it.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)x1_ASAP7_75t_(L|R|SL)$} $master -> level]} {
+    dict set tie_masters $master [expr {$level eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {master pin} $tie_masters {
+  set lib_pin [lindex [get_lib_pins */$master/$pin] 0]
+  if {$lib_pin eq ""} { utl::error FLW 62 "no Liberty pin $master/$pin" }
+  repair_tie_fanout -separation 0.5 $lib_pin
+}
+
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 
