@@ -237,7 +237,7 @@ with the fix that the next pass makes.
    * - L2
      - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
      - medium
-     - open. The output flops on their own enables were tried in run route-2 and made it worse: the ready path then reaches 160 D inputs through an OR, three buffer levels and the merged select logic, and the free-tree output registers came 61 ps ahead of the mean, so setup fell to -139 ps on the output data flops. That RTL is reverted. Next: the gate split into one per slice of the output register, or clones at the leaves, so that each gate's clock pin sits one gate delay ahead of its registers.
+     - open. The output flops on their own enables were tried in run route-2 and made it worse: the ready path then reaches 160 D inputs through an OR, three buffer levels and the merged select logic, and the free-tree output registers came 61 ps ahead of the mean, so setup fell to -139 ps on the output data flops. That RTL is reverted. The gate split into ten, one per slice of at most 21 flops, ran to global route (trial grt-l2) and was worse again, -164 ps: each gate's clock came 35 ps later, but the enable reached ten gates spread over the output flops and arrived 105 ps later. Route-3, with the single gate, misses by 72 ps at SS (the gate's clock pin 168 ps ahead of the mean) and passes at TT and FF. Next: a later clock at the gate over a shallower tree, or the gate and its enable logic beside the ready pin.
      - sign-off slack in ``func25``
    * - L3
      - Three quarters of the registers sit behind 233 clock gates that the tree reaches through its own levels, so the mean core latency is about 540 ps against 420.

@@ -301,7 +301,10 @@ Hold is repaired in each mode, since each times paths that the others do not:
 ``func25`` after the tree, then ``func10`` (the 10G enable into the core
 registers on the same reference) and ``shift`` (the crossings between the
 core and ``hclk`` trees that ``scan_clk`` drives through both test muxes),
-each in a session with that mode's constraints.
+each in a session with that mode's constraints. In the ``shift`` session
+the scan flops' SE pins, not the ``scan_en`` port, carry the case analysis,
+since the timer passes no clock through a clock gate whose test enable is
+held at 1 and would leave every gated register untimed.
 
 Resets
 ------

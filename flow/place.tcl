@@ -19,8 +19,8 @@ foreach port {test_mode scan_en} {
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Synthesis leaves one tie cell a constant: in route-3 one TIEHIx1 drove the 67 tied-off set and
-# reset pins of the reset synchronizers across the die, 0.51 ns of slew at SS against 0.32 ns. Each
+# Synthesis leaves one tie cell a constant: in route-3 one TIEHIx1 drove the 67 tied set, reset
+# and data pins of the reset synchronizers across the die, 0.51 ns of slew at SS against 0.32 ns. Each
 # tied pin gets a tie cell of its own beside it.
 set tie_masters {}
 foreach inst [$block getInsts] {

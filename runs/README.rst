@@ -101,6 +101,28 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 0 router, 0 deck
      - 35,274
      - ``route_2.rst``
+   * - route-3
+     - 922603e (frozen)
+     - ``make signoff`` from a clean checkout of 0a3b8ea: every stage, the
+       whole sign-off, the own checks
+     - -72.2
+     - -117
+     - -25.2 (TNS -1,883); -28.2 in ``func10``
+     - 0
+     - 0 router, 0 deck
+     - 35,099
+     - ``route_3.rst``
+   * - grt-l2
+     - 922603e with the output gate of each merge split into ten (not
+       committed)
+     - global route, from a clone of 0a3b8ea at 6 threads
+     - -163.6
+     - -2,464
+     - -15.8 (TNS -492), both corners
+     - 0
+     -
+     -
+     - ``route_3.rst``
 
 RTL freeze
 ----------
@@ -113,5 +135,8 @@ the eight SRAMs take 11,235.8 um2, so 52% starting utilization with height
 need a reason from a report, a review or a failing test. Route-2 ran one, for
 design review L2: the output flops of the merges on their own enables
 (9f31a8e, 18,994.3 um2 and a core of 203.904 by 285.120 um). Setup got worse
-(``route_2.rst``), and b659ae5 takes the RTL back to 922603e. L2 and L3 stand
-as reasons for a later change.
+(``route_2.rst``), and b659ae5 takes the RTL back to 922603e. Route-3 ran
+the frozen RTL through ``make signoff`` from a clean checkout. A second
+attempt at L2, one output clock gate per slice of at most 21 flops, ran to
+global route (grt-l2) and was worse still, so it was not committed
+(``route_3.rst``). L2 and L3 stand as reasons for a later change.

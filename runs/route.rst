@@ -1,7 +1,8 @@
 First routed pass
 =================
 
-Route-2 (``route_2.rst``) followed with the misses below mended or tried.
+Route-2 (``route_2.rst``) followed with the misses below mended or tried,
+and route-3 (``route_3.rst``) ran the frozen RTL.
 
 The tree of cts-5 (``clock_tree.rst``) was repaired, routed globally and
 then in detail, filled, streamed to GDS and judged by the sign-off command

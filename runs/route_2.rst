@@ -5,6 +5,7 @@ Run route-2 is ``make signoff`` on a fresh clone of a48b452, with ``build/``
 empty: every stage from synthesis to GDS, the whole sign-off run in one
 command, then the project's own checks and their failing cases. Its figures
 below come from that run's logs and reports unless a line says otherwise.
+Route-3 (``route_3.rst``) then ran the frozen RTL the same way.
 
 Changes since route-1
 ---------------------

@@ -2,7 +2,8 @@ Sign-off of the first routed pass
 =================================
 
 This is the record of route-1. The sign-off of route-2, one whole run from a
-clean checkout, is in ``route_2.rst``.
+clean checkout, is in ``route_2.rst``, and that of route-3, the frozen RTL
+from a clean checkout, in ``route_3.rst``.
 
 The sign-off command ran on the database of route-1 (``runs/route.rst``) in
 groups side by side, each with ``signoff run signoff/tarsier_tsi.toml
