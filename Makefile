@@ -67,7 +67,7 @@ $(BUILD)/9_cts.odb: $(BUILD)/8_place.odb flow/cts.tcl $(STAGE_COMMON)
 	$(call stage,cts)
 
 # repair in func25, then hold in func10 and shift, each in a session of its own mode
-$(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl flow/mode_hold.tcl $(STAGE_COMMON)
+$(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl flow/mode_hold.tcl flow/mode_session.tcl $(STAGE_COMMON)
 	$(call stage,cts_repair)
 	MODE=func10 STAGE_IN=10_cts_repair_func25 STAGE_OUT=10_cts_repair_func10 $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/logs/mode_hold_func10.log
 	MODE=shift STAGE_IN=10_cts_repair_func10 STAGE_OUT=10_cts_repair $(OPENROAD) flow/mode_hold.tcl 2>&1 | tee $(BUILD)/logs/mode_hold_shift.log
@@ -88,7 +88,7 @@ $(BUILD)/12_detail_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl
 # touched are routed again. Not on the way to final: its detailed route passes over the whole design
 # again (on route-2's database, 20% of the first pass took 5 minutes at 6 threads and 45 GB), which
 # costs as much as the first routing.
-$(BUILD)/13_eco.odb: $(BUILD)/12_detail_route.odb flow/eco_repair.tcl flow/eco_route.tcl $(STAGE_COMMON)
+$(BUILD)/13_eco.odb: $(BUILD)/12_detail_route.odb flow/eco_repair.tcl flow/eco_route.tcl flow/mode_session.tcl $(STAGE_COMMON)
 	mkdir -p $(BUILD)/logs
 	MODE=func25 FIRST=1 STAGE_IN=12_detail_route STAGE_OUT=13_eco_func25 $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/logs/eco_func25.log
 	MODE=func10 FIRST=0 STAGE_IN=13_eco_func25 STAGE_OUT=13_eco_func10 $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/logs/eco_func10.log

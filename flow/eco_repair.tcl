@@ -1,25 +1,12 @@
 source flow/common.tcl
+source flow/mode_session.tcl
 
 # The last repairs, on the routed database with its own extracted wires, one session a mode as in
 # the hold repair after the tree: func25 repairs slew, capacitance, setup and hold; func10 and
 # shift repair hold only. New and resized cells are legalized beside locked old ones; the routing
 # session (eco_route.tcl) then routes again only the nets that these sessions touched.
 set mode $::env(MODE)
-open_stage $::env(STAGE_IN) {SS FF}
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-  # as in mode_hold.tcl: an ICG whose SE is held at 1 passes no clock in OpenSTA, so the scan
-  # flops' SE pins carry the case analysis, not the scan_en port
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  if {![llength $scan_enables]} { utl::error FLW 61 "no scan flop SE pins found for shift" }
-  set_case_analysis 1 $scan_enables
-}
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+open_mode_session $mode $::env(STAGE_IN)
 set block [ord::get_db_block]
 
 # the routed database's pins and places, kept by the first session for the routing session
