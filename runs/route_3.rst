@@ -258,6 +258,13 @@ nets. The ``func10`` repair also took 100 ps of ``func10`` setup slack, and
 what the ``func10`` and ``shift`` buffers cost ``func25`` setup was not
 timed.
 
+On route-3's routed database, the ``shift`` session of ``make eco`` (9c7155c,
+as its first session, with the extraction) read +342.5 ps of setup and
+-25.25 ps of hold, as sign-off's ``shift`` figures (+342.5 ps at SS, -25.2 ps
+at FF). Its hold repair reported 881 endpoints under its 5 ps margin, 2
+hold buffers and +0.2% of area, and +5.0 ps after (new nets without
+parasitics). The routing was not run there.
+
 Design review L2 again: one output gate per slice
 -------------------------------------------------
 

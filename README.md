@@ -32,9 +32,14 @@ light grey.
 ## Targets and results
 
 Figures come from run route-3 (`runs/route_3.rst`): `make signoff` on a clean
-clone of 0a3b8ea, whose RTL is the frozen RTL. The later commits add the
-`make eco` target, which is off the way to `final` (730d9e4), and records;
-`runs/signoff.csv` was renewed by a `--record` run on the route-3 database.
+clone of 0a3b8ea, whose RTL is the frozen RTL. `runs/signoff.csv` was renewed
+by two `--record` runs on the route-3 database. The later commits add the
+`make eco` target, which is off the way to `final` (730d9e4); a tie cell for
+each tied pin at placement (53f00d3, tried on route-3's stitched database up
+to placement only); one procedure for the mode sessions (9c7155c, which
+reproduced route-3's `shift` session); and records. So the flow of the last
+commit has not yet run whole: its next `make signoff` rebuilds from
+placement.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
