@@ -123,6 +123,17 @@ FF, with its TNS. Cell area counts the SRAMs.
      -
      -
      - ``route_3.rst``
+   * - grt-4
+     - 922603e (frozen)
+     - global route with the flow of 74dbe07 (a tie cell for each tied pin),
+       from route-3's stitched database at 8 threads
+     - -92.5
+     - -156
+     - -14.9 (TNS -627), both corners
+     - 0
+     -
+     -
+     - ``route_3.rst``
 
 RTL freeze
 ----------

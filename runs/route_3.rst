@@ -320,7 +320,11 @@ What stays open
 - Slew on tied pins: one TIEHIx1 drove all 67 tied pins of the reset
   synchronizers (32 set, 32 reset and 3 data inputs). 53f00d3 gives each tied pin its own tie cell
   at placement (on route-3's stitched database: 67 TIEHI and 2 TIELO cells,
-  placed slack unchanged); it has not yet run to sign-off.
+  placed slack unchanged); it has not yet run to sign-off. The flow of
+  74dbe07 ran from route-3's stitched database to global route (trial
+  grt-4, 8 threads, 03:36 to 04:16): no overflow (21.64%), setup -92.5 ps
+  (TNS -156 ps) at the same two gates, hold -14.9 ps (TNS -627 ps), as
+  route-3 at global route.
 - Clock-pin slew at TT: the leaf net with the 70 ps pins spans about
   41 x 42 um with six flops; a smaller sink cluster diameter in the tree
   builder is the next step, not tried.

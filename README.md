@@ -37,9 +37,10 @@ by two `--record` runs on the route-3 database. The later commits add the
 `make eco` target, which is off the way to `final` (730d9e4); a tie cell for
 each tied pin at placement (53f00d3, tried on route-3's stitched database up
 to placement only); one procedure for the mode sessions (9c7155c, which
-reproduced route-3's `shift` session); and records. So the flow of the last
-commit has not yet run whole: its next `make signoff` rebuilds from
-placement.
+reproduced route-3's `shift` session); and records. The flow of 74dbe07 ran
+from route-3's stitched database to global route and gave route-3's figures
+there (setup -92.5 ps, hold -14.9 ps, no overflow; `runs/route_3.rst`), but
+it has not yet run whole: its next `make signoff` rebuilds from placement.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -165,7 +166,7 @@ Verilator, KLayout with its Python module (`$PYTHON_EXE`), and Python 3.
 The flow uses 8 threads (`THREADS=N`), and detailed routing 10
 (`ROUTE_THREADS`). A second placement at the same thread count gave the
 same netlist bit for bit. `make ci` took 20 minutes on a clean clone of
-730d9e4 (02:36 to 02:56, beside other runs). `make signoff` took 4 h 12 min
+74dbe07 (03:36 to 03:56, beside other runs). `make signoff` took 4 h 12 min
 on a clean clone of 0a3b8ea (route-3): 48 minutes to global route, 1 h 36 min
 of detailed routing with a peak of 48.9 GB (the machine needs swap beside
 its 47 GB), 40 minutes of sign-off and 55 minutes of own checks. `build/` is
