@@ -27,22 +27,18 @@ if {[llength $srams] != 8} {
   utl::error FLW 10 "expected eight SRAMs, found [llength $srams]"
 }
 
-# core outline
-set utilization 0.52
-set aspect 1.4
-
-# a core height in steps of 2.16 um (eight rows) puts the north SRAMs' M4 pins on tracks when flush with the top
-set height_step 2.16
+# The outline was frozen with the RTL: 52% starting utilization of the frozen netlist at a height of
+# 1.4 times the width, the height in steps of 2.16 um (eight rows) so that the north SRAMs' M4 pins
+# fall on tracks when flush with the top. A later netlist keeps it and reports its own utilization.
 set width_step 0.432
 set margin 2.16
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $width_step) * $width_step}]
-set core_height [expr {round($aspect * $core_width / $height_step) * $height_step}]
+set core_width 203.472
+set core_height 285.120
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-puts [format "cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
   $cell_area $sram_area $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -96,3 +96,11 @@ min = 100
 [[goal]]
 figure = "bench_switch_time_error_ps"
 max = 2000
+
+# outline frozen at RTL freeze: core 203.472 x 285.120 um from 52% starting utilization
+# (18,925.1 um2 of cells after scan replacement and 11,235.8 um2 of SRAMs), height 1.4 times width,
+# 2.16 um die margin, die 207.792 x 289.440 um
+[[goal]]
+figure = "die_area_um2"
+min = 59850
+max = 60450
