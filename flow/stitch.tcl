@@ -18,62 +18,99 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan flops: $count"
 
-# one strip of the core a chain, west to east, with equal counts
-set flops [lsort -integer -index 1 $flops]
-set strips {}
+# Chain neighbours on different clock groups carry the groups' skew into an SI hold check in every
+# mode, since the scan flops check SI against CLK without a condition. So each chain runs through the
+# registers of one clock group (the net on their clock pins before the tree) in placement order, and
+# passes to the next group only where the group ends. The free trees' registers are grouped by tile,
+# which the tree builder's leaf clusters roughly follow. The hclk registers form one run, so that each
+# chain passes between the trees at most twice.
+set tile 15.0
+set dbu [$block getDbUnitsPerMicron]
+set groups [dict create]
+foreach flop $flops {
+  lassign $flop inst x y tree
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$tree eq "hclk"} {
+    set key hclk
+  } elseif {$driver ne "" && [string match *dbITerm* $driver] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set key [$net getName]
+  } else {
+    set key [format "free_%d_%d" [expr {int($x / $dbu / $tile)}] [expr {int($y / $dbu / $tile)}]]
+  }
+  dict lappend groups $key $flop
+  set group_of($inst) $key
+}
+puts "clock groups for stitching: [dict size $groups]"
+
+# groups in a serpentine over columns of the core, by their centres
+set column_width 20.0
+set segments {}
+dict for {key members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $members {
+    set sum_x [expr {$sum_x + [lindex $flop 1]}]
+    set sum_y [expr {$sum_y + [lindex $flop 2]}]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set column [expr {int($centre_x / $dbu / $column_width)}]
+  set rank [expr {$column % 2 ? -$centre_y : $centre_y}]
+  lappend segments [list $column $rank $members]
+}
+set segments [lsort -integer -index 0 [lsort -real -index 1 $segments]]
+
+# inside a group, each next register is the nearest one left
+proc nearest_order {members from_x from_y} {
+  set order {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $members {
+      set distance [expr {abs([lindex $flop 1] - $from_x) + abs([lindex $flop 2] - $from_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order $flop
+    set from_x [lindex $flop 1]
+    set from_y [lindex $flop 2]
+  }
+  return $order
+}
+
+set sequence {}
+set from_x 0
+set from_y 0
+foreach segment $segments {
+  set ordered [nearest_order [lindex $segment 2] $from_x $from_y]
+  set sequence [concat $sequence $ordered]
+  set from_x [lindex $ordered end 1]
+  set from_y [lindex $ordered end 2]
+}
+
+# equal cuts of that sequence. No chain may end on a synchronizer's first stage, whose output must
+# reach its second stage alone, so the last register that may end it moves to the end.
+set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
-  lappend strips [lrange $flops $first $last]
-}
-
-# each chain runs north up the west half of its strip and back south down the east half, core flops
-# first, then the hclk flops behind a lockup latch. No chain may end on a synchronizer's first stage,
-# whose output must reach its second stage alone. Where no hclk flop of the strip may end it, the hclk
-# flops come first and the core flops behind the latch, which the latch serves as well, since it is
-# clocked by the flop ahead of it.
-proc last_not_first_stage {segment} {
-  for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
-    if {![is_first_stage [lindex $segment $index 0]]} {
-      return [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
-    }
+  set order [lrange $sequence $first $last]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $order $index 0]]} break
   }
-  return ""
-}
-
-set orders {}
-foreach strip $strips {
-  set core_flops {}
-  set hclk_flops {}
-  foreach flop $strip {
-    if {[lindex $flop 3] eq "core"} {
-      lappend core_flops $flop
-    } else {
-      lappend hclk_flops $flop
-    }
+  if {$index < 0} {
+    utl::error FLW 21 "every flop that could end chain $chain is a synchronizer's first stage"
   }
-  set core_flops [lsort -integer -index 1 $core_flops]
-  set split [expr {[llength $core_flops] / 2}]
-  set north [lsort -integer -index 2 [lrange $core_flops 0 [expr {$split - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $core_flops $split end]]
-  set core_flops [concat $north $south]
-  set hclk_flops [lsort -integer -decreasing -index 2 $hclk_flops]
-  set order ""
-  if {[llength $hclk_flops]} {
-    set ending [last_not_first_stage $hclk_flops]
-    if {[llength $ending]} {
-      set order [concat $core_flops $ending]
-    }
-  }
-  if {$order eq ""} {
-    set ending [last_not_first_stage $core_flops]
-    if {![llength $ending]} {
-      utl::error FLW 21 "every flop that could end chain [llength $orders] is a synchronizer's first stage"
-    }
-    set order [concat $hclk_flops $ending]
-    if {[llength $hclk_flops]} {
-      puts "chain [llength $orders]: hclk flops first, since none of them may end it"
-    }
+  if {$index < [llength $order] - 1} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    puts "chain $chain: [plain_name [lindex $order end 0]] moved to the end"
   }
   lappend orders $order
 }
@@ -103,6 +140,7 @@ proc port_buffer {name port from to} {
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$primary_vt]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
 set lockups 0
+set all_joins 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -116,13 +154,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   port_buffer "scan_in_buffer_$chain" $in_port $port_net $net
 
   set previous ""
+  set joins 0
   foreach flop [lindex $orders $chain] {
     set inst [lindex $flop 0]
+    if {$previous ne "" && $group_of($inst) ne $group_of([lindex $previous 0])} {
+      incr joins
+    }
     if {$previous ne "" && [lindex $flop 3] ne [lindex $previous 3]} {
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $net
       $latch setLocation [lindex $flop 1] [lindex $flop 2]
       $latch setPlacementStatus PLACED
@@ -145,9 +187,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy $cell
   }
   set hclk_count [llength [lsearch -all -index 3 [lindex $orders $chain] hclk]]
-  puts [format "chain %2d: %d flops, %d on hclk" $chain [llength [lindex $orders $chain]] $hclk_count]
+  puts [format "chain %2d: %d flops, %d on hclk, %d joins between clock groups" $chain [llength [lindex $orders $chain]] $hclk_count $joins]
+  incr all_joins $joins
 }
-puts "lockup latches: $lockups"
+puts "lockup latches: $lockups, joins between clock groups: $all_joins"
 
 # legal places for the lockup latches and every other cell, so that the keep-outs can be checked here
 detailed_placement
