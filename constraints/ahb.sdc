@@ -1,4 +1,4 @@
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set outside [at_mean_arrival hclk]
 

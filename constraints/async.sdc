@@ -7,7 +7,11 @@ set_input_delay -clock $async_clock 0.0 $async_inputs
 set_max_delay -ignore_clock_latency -from $async_inputs $async_bound
 set_false_path -hold -from $async_inputs
 
-# hresetn is asynchronous and is released through the hclk reset synchronizer
-set_input_delay -clock $async_hclk 0.0 [get_ports hresetn]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] $async_hclk_bound
-set_false_path -hold -from [get_ports hresetn]
+# In the functional modes hresetn is a synchronous input of hclk with the AHB budget. In shift it
+# reaches only scan flops whose SE is held, so it is bounded like the static inputs.
+if {[info exists async_hclk]} {
+  set_input_delay -clock $async_hclk 0.0 [get_ports hresetn]
+  set_max_delay -ignore_clock_latency -from [get_ports hresetn] $async_hclk_bound
+  set_false_path -hold -from [get_ports hresetn]
+  unset async_hclk
+}

@@ -20,8 +20,6 @@ source constraints/ahb.sdc
 
 set async_clock $core_clock
 set async_bound [get_property [get_clocks $core_clock] period]
-set async_hclk hclk
-set async_hclk_bound [get_property [get_clocks hclk] period]
 source constraints/async.sdc
 source constraints/crossings.sdc
 
