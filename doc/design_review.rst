@@ -244,3 +244,63 @@ with the fix that the next pass makes.
      - medium
      - open: fewer and larger gates nearer the root, or cloned gates in a shallower tree.
      - ``scripts/clock_tree_figures.tcl``
+   * - L4
+     - In route-3 ``hresetn`` was bounded like an asynchronous input, by one ``hclk`` period (4.0 ns) with ``-ignore_clock_latency`` and its hold check cut, although the RTL uses it without a synchronizer as the synchronous reset of the AHB slave and of the bridge's ``hclk`` half (40 endpoints). With the AHB system's 2.0 ns outside, the bound let the release arrive up to 6 ns after its ``hclk`` edge, and with no hold check a release near an edge could reach some of the 40 flops one edge before the rest, so an access in the first cycle after ``hresetn`` (S2) could be lost. Route-3's slowest path used about 110 ps of the bound, and its hold is not known.
+     - medium
+     - ``hresetn`` is one of the AHB inputs in ``func25`` and ``func10``, with 2.0 ns maximum and 0.0 ns minimum input delay on ``hclk``, so setup and hold are both checked. In ``shift`` it keeps the one-scan-period bound, since the flops that it reaches take SI there.
+     - sign-off setup and hold slack from ``hresetn``, and the port constrained in ``func25`` and ``func10``, in the next full run
+
+Review of the output stage
+--------------------------
+
+The Output stage section of the specification was rewritten after route-3
+(row L2) and reviewed before the RTL by a reader who had no part in it. The
+reader modelled the stage as written inside the unchanged merge RTL and ran
+the ready patterns below against a ready-high reference, with the RTL's
+assertions live. The rows give the text's faults and the fix now in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Read literally, a word that next loads straight from the aligner stays in the FIFO as well, so it is offered twice (241 moves for 240 words with ready high, 11 duplicates with bursts 40 cycles apart). Left out of the FIFO instead, its credit never returns and the merge stops after 16 such words.
+     - high
+     - Every word is written into the FIFO, and a word that next loads from the aligner is written and popped in the same cycle. Each load of a valid word into next pops one entry.
+     - ready patterns of the top-level testbench, ``credits_back`` and ``no_overflow`` assertions
+   * - O2
+     - With next loading only while the advance flop is set, a word that reaches the FIFO during a stall after the stalled ``eop`` word is not in next at the release, so the port shows a bubble while 11 words wait (5 such bubbles in 72 random-ready runs).
+     - medium
+     - next also loads whenever it holds no valid word. An assertion checks that the FIFO is empty while the advance flop is set and next holds no word.
+     - the assertion, and the stall and ``eop`` patterns of the testbench
+   * - O3
+     - The text gave no reset values. With only the valid bits reset, the data was non-zero with ``aggM_valid`` low in the first cycle after a reset during a stall.
+     - medium
+     - Reset clears both valid bits and both word registers, sets the advance flop, equalizes the FIFO pointers and leaves no credit return pending.
+     - reset patterns of the testbench, four-state simulation
+   * - O4
+     - Credits counted on port moves instead of pops leave two credits in the stage when a frame stalls on its fourth word, and ``credits_back`` fires at the next idle.
+     - medium
+     - Credits return on pops only (``returned`` is the pop, registered). Words in next and skid hold no credit.
+     - ``credits_back`` assertion, idle-credit check of the testbench
+   * - O5
+     - The port budget still named the output flops' load enable, and the text did not say how the 135 selects are driven. ASAP7 has no 2:1 multiplexer cell, so about 270 select pins hang on the advance flop, and Yosys merges flops with equal inputs.
+     - medium
+     - The budget rows name the new paths. The advance flop is 17 copies of about 16 loads, kept apart in synthesis, in the port registers' clock group beside the ``aggM_ready`` pin. ``aggM_ready`` passes one buffer and one AO21 to their D pins only, and ``frame_sent`` comes from flops.
+     - sign-off setup in ``func25`` on the ``aggM_ready`` and ``aggM_data`` paths
+   * - O6
+     - The credit loop was not counted for the extra cycle of the stage.
+     - low
+     - Counted from the RTL: 11 cycles from a pop to the FIFO write, one more for each of up to two write collisions, against 16 credits. After a 40-cycle stall the FIFO holds exactly 16 words and the stage 2.
+     - ``no_overflow`` assertion, stall pattern of the testbench
+   * - O7
+     - The skid register was described as loading from the port, which reads as a tap on the output net, and its name collided with the holding buffers.
+     - low
+     - skid loads next while the advance flop is set and keeps its word otherwise, which is the same function.
+     - ready patterns of the testbench

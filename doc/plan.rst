@@ -34,7 +34,7 @@ Units
      - the port's SRAM, line pointers, write priority, a read command queue and read capture
    * - ``tsi_merge``
      - 2
-     - stamp comparison, read sequencing with credits, holding buffers, aligner, CRC-32 of 128 bits, egress FIFO and output flops
+     - stamp comparison, read sequencing with credits, holding buffers, aligner, CRC-32 of 128 bits, egress FIFO and output stage
    * - ``tsi_time_counter``
      - 1
      - accumulate, step, load, 1PPS capture, rate-switch correction, time bus
@@ -47,6 +47,97 @@ Units
    * - ``tsi_sram_256x128``, ``tsi_clock_gate``, ``tsi_gated_register``, ``tsi_sync``, ``tsi_reset_sync``, ``tsi_clock_or``, ``tsi_clock_test_mux``
      -
      - wrappers of the SRAM, the ICG cell, a register behind its own clock gate, the two-flop synchronizer, the reset synchronizer, the clock OR cell and the test clock mux
+
+Size
+~~~~
+
+After synthesis at ``DESC_DEPTH`` 4 the block has 109,667 standard cells
+and the eight SRAMs, about 2.1 times the requirement's 52,000 cells. No logic
+is added to approach that figure and none is left out. The planned figures
+are the estimates of the Tarsier-TSI architecture (Units), about 51,000
+cells with ``DESC_DEPTH`` at 8. The measured figures count route-3's
+synthesized netlist by unit (``scripts/unit_cells.py``). Registers keep their
+hierarchical names, and a logic cell is counted with the unit of the net that
+it drives where that net is named, or else with the unit whose cells read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 14 16 14
+
+   * - Unit
+     - Copies
+     - Planned, each
+     - Cells, each
+     - Cells, all copies
+     - Flops, all copies
+   * - ingress port
+     - 8
+     - 2,000
+     - 3,171
+     - 25,368
+     - 4,928
+   * - descriptor queue
+     - 8
+     - 1,600 at depth 8
+     - 1,241
+     - 9,929
+     - 4,400
+   * - frame buffer
+     - 8
+     - 600
+     - 884
+     - 7,075
+     - 2,512
+   * - merge
+     - 2
+     - 6,000
+     - 23,972
+     - 47,945
+     - 13,264
+   * - time counter
+     - 1
+     - 1,500
+     - 8,373
+     - 8,373
+     - 1,670
+   * - AHB slave, register bridge and register file
+     - 1
+     - 4,000
+     - 10,857
+     - 10,857
+     - 2,749
+   * - clock switch
+     - 1
+     - 40
+     - 46
+     - 46
+     - 8
+   * - 30 reset synchronizers, 2 test clock muxes, top level
+     -
+     -
+     -
+     - 74
+     - 65
+   * - total
+     -
+     - 51,140
+     -
+     - 109,667
+     - 29,596
+
+The block is 58,527 cells above the estimate, and the two merges make up
+35,945 of them. The estimate of 6,000 cells a merge left out the storage of
+its egress FIFO (16 words of 134 bits) with the output stage and of its four
+holding buffers of four lines, 4,390 flops a merge, which with their write
+and read selection come to about 7,250 cells a merge. The larger part is the
+aligner, about 12,760 cells a merge, which is twice the estimate for the
+whole merge. It shifts a 256-bit funnel by the byte offset to realign the
+CRC stream, places the trailer and the FCS byte by byte in each of the 16
+lanes, and computes the CRC-32 of 128 bits. The rest of the excess is in the ingress ports (9,368
+more, about 700 cells a port in the offset addition with its rollover), the
+time counter (6,873 more), the register side (6,857 more, which includes 42
+counters of 32 bits and the read selection) and the frame buffers (2,275
+more). At depth 4 the queues are 2,871 cells under the estimate for depth 8.
 
 Data path
 ---------
@@ -109,15 +200,92 @@ The aligner takes lines in frame order from the holding buffer of the
 current frame's port, with a bubble where a line is late. It drops the
 original FCS, places the 16-byte trailer at byte (L - 4) mod 16 of its
 word, and runs a CRC-32 over 16 bytes a cycle in two pipeline stages. The
-new FCS is placed after the trailer. The egress FIFO and the output flops
-sit against the east edge, and ``aggM_ready`` drives only the output flops'
-load enable and the FIFO's read side.
+new FCS is placed after the trailer. Every word, the aligner's bubbles
+excepted, is written into the 16-entry egress FIFO, which the merge grants
+by credits. The FIFO and the output stage sit against the east edge.
+
+Output stage
+~~~~~~~~~~~~
+
+At 1171.875 MHz the aggregation port leaves about 300 ps inside the block for
+``aggM_ready`` to be used and for the word to leave, so ``aggM_ready`` reaches
+only the D inputs of a few flops beside its pin, through one buffer and one
+AO21. No clock gate enable, FIFO pointer or wide select depends on it within
+the cycle. The word leaves from flops through one 2:1 select.
+
+The stage holds two word registers of 134 bits (data, ``sop``, ``eop``,
+``empty``) with a valid bit each, and an advance flop in several copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Content
+   * - next
+     - the word that follows the offered one. It loads from the FIFO head, or
+       from the aligner's word when the FIFO is empty, in each cycle in which
+       the advance flop is set or next holds no valid word, and keeps its word
+       otherwise.
+   * - skid
+     - the word offered in the previous cycle. It loads next while the
+       advance flop is set and keeps its word while it is clear, so it holds
+       a stalled word.
+   * - advance
+     - set when the port moved its word or offered none in the previous
+       cycle. D = ``aggM_ready`` or (advance and not next valid), which
+       equals ``aggM_ready`` or not ``aggM_valid`` because skid is valid
+       whenever advance is clear.
+
+The port presents next while the advance flop is set and skid while it is
+clear, so ``aggM_valid`` is the selected valid bit. A register without a valid
+word holds zeros, so the port's data and flags are zero while ``aggM_valid`` is
+low. With ``aggM_ready`` held high the advance flop stays set and next loads a
+word in every cycle in which one is there, so the port moves one word a cycle.
+When the port stalls, the advance flop clears, the port shows skid, which
+holds the stalled word, and next keeps the word after it (or loads one if it
+had none). The first cycle with ``aggM_ready`` high moves the stalled word and
+sets the advance flop, so next is offered in the cycle after, with no bubble.
+While the advance flop is set and next holds no valid word, the FIFO is
+empty. An assertion checks this, and with it that a word is never left
+waiting in the stage while ``aggM_ready`` is high.
+
+Every word that the aligner gives is written into the FIFO. A word that next
+loads straight from the aligner is written and popped in the same cycle, so
+each load of a valid word into next pops one entry. Credits return on pops
+only: ``returned`` is the pop, registered, and goes to the merge's credit
+count. Words in next and skid hold no credit, so an idle merge has all 16
+credits back whatever ``aggM_ready`` does. The credit loop, from a pop through
+the registered return, the credit count, the read command, the SRAM access and
+capture, the holding write, the aligner and the FIFO write, is 11 cycles (one
+more for each of up to two write collisions), so 16 credits sustain line rate.
+After a long stall the FIFO holds exactly 16 words and the stage 2, so the
+FIFO's overflow assertion stays. A frame counts as sent (``frame_sent``) when
+the advance flop is set and skid holds a valid ``eop`` word, which is the
+cycle after that word moved, as before. The stage adds no cycle of latency,
+since next loads straight from the aligner when the FIFO is empty.
+
+Reset clears both valid bits and both word registers (data and flags), sets
+the advance flop, makes the FIFO pointers equal and leaves no credit return
+pending. Where next and skid are clock-gated, the gate enables include reset.
+
+ASAP7 has no 2:1 multiplexer cell, so each of the 135 selected bits is an
+AO22 (or AOI22) with both polarities of the select, about 270 select pins.
+The advance flop is therefore built as 17 copies: 16 of them each select
+8 data bits of the port and of the next and skid loads, and the last selects
+the flags and valid bits and serves the pop and ``frame_sent``. Yosys merges
+flops with equal inputs, so each copy feeds back its own output (D =
+``aggM_ready`` or (that copy and not next valid)), which keeps them apart, and
+an assertion checks that the copies are equal. The copies belong to the port registers'
+clock group, within 30 ps of the mean latency. Each copy sits among the
+selects that it drives, so that the wire is on the ``aggM_ready`` side, which
+the packed pins of the port keep short.
 
 Latency
 ~~~~~~~
 
 From the cycle in which the last ingress word of a 64-byte frame is at the
-pins to the cycle in which its first egress word is at the output flops, with
+pins to the cycle in which its first egress word is presented on the aggregation port, with
 no other traffic:
 
 .. list-table::
@@ -144,7 +312,7 @@ no other traffic:
      - 1
    * - holding buffer take, line register, aligner and CRC stages, word register
      - 5
-   * - egress FIFO bypass to the output flops
+   * - bypass into next (Output stage)
      - 1
    * - total
      - 16, against the limit of 20
@@ -377,7 +545,9 @@ M4.
    * - Region
      - Contents
    * - west band
-     - eight port slices in port order, port 0 at the north end, port flops against the west edge
+     - eight port slices in port order, port 0 at the north end, port flops against the west edge. Level with ports 2 to 4 the register file, and north of it, level with ports 1 and 2, the time counter
+   * - north end of the west band and the channels of SRAMs 0 and 1
+     - AHB slave along the north edge at the west end of the AHB pins, register bridge south of it
    * - north SRAM row, flush with the core's top edge
      - SRAMs of ports 0 to 3 from west to east, R0
    * - south SRAM row, flush with the core's bottom edge
@@ -385,16 +555,36 @@ M4.
    * - channel west of each SRAM, 10 um with its halo, and a 2 um halo on its east face
      - the frame buffer's registers and the hold buffers of its inputs
    * - central band
-     - time counter at its west end between ports 3 and 4, descriptor queues, register file and bridge, clock switch at the centre
+     - stamp and offset stages of the ingress ports, descriptor queues, time bus register at the west end level with port 3, clock switch at the centre, about a third of the merges' cells
    * - east band
-     - merge 0 in the north half, merge 1 in the south half, egress FIFO and output flops against the east edge
+     - merge 0 in the north half, merge 1 in the south half, egress FIFO and output stage against the east edge
+
+Only the SRAMs with their keep-outs and the pins are fixed. The units are not
+fenced, so global placement puts them by their connections, and the table
+gives where it put them in route-3. The register file and the time counter
+exchange 481 signals (increments, step, load value, captures and time), so
+they sit together. Their next widest connections run to the eight ingress
+ports, with 248 offset bits and 57 event strobes between the register file
+and the ports, and the 94-bit time bus from the counter. The port flops lie
+along the whole west edge and the stamp and offset stages in the west half
+of the central band, and the pair sits between them in the west band, near
+its middle height (98% of the register file's synthesized cells and 82% of
+the time counter's). The central band is taken by the descriptor queues,
+about 40% of the ingress ports' cells and 30% of the merges'. The AHB side
+has about 110 signals to the register file. Its pins are on the north edge,
+centred on the core, and the slave and the bridge sit between the west end
+of that pin row and the register file.
 
 The SRAM row takes 4 x (10 + 16.72 + 2) = 115 um of the core width, and the
-rest is shared between the west and east bands. The sizes follow from the
-first synthesis and are derived again in the floorplan script. The SRAMs
-obstruct M1 to M4 only. In ASAP7 M5 and M7 run north-south and M6 east-west,
-so the buses that cross an SRAM to the east band use M6, which has 1,312
-tracks over the SRAM's 84 um against about 530 crossing signals. Signal
+rest is shared between the west and east bands. The outline was frozen with
+the RTL: route-3's netlist, with 18,925 um2 of cells after scan replacement
+and 11,236 um2 of SRAM, gave a core of 203.472 by 285.120 um (die 207.792 by
+289.440 um), a west band of 44.06 um and an east band of 44.53 um. The
+floorplan script keeps these dimensions for every later netlist and reports
+that netlist's starting utilization against them. The SRAMs obstruct M1 to M4 only. In ASAP7 M5 and M7
+run north-south and M6 east-west, so the buses that cross an SRAM to the
+east band use M6, which has 1,312 tracks over the SRAM's 84 um against about
+530 crossing signals. Signal
 routing is held to M2 to M7 within the requirement's M1 to M7, because M1
 carries the cell pins and rails. The grid has M1 and M2 rails and M5 and M6
 straps over the whole core, joined to the SRAMs' M4 supply pins, and M7
@@ -410,13 +600,13 @@ Timing budget
    * - Path
      - Budget at the slow corner
    * - aggregation output
-     - 555 ps outside, 252 ps inside for clock-to-output, buffer and wire
+     - 555 ps outside, 252 ps inside from an advance copy with its 16 select loads (about 110 ps), through the AO22 select and the port buffer, with about 80 ps left for wire
    * - ``aggM_ready``
-     - 555 ps outside, 218 ps to the output flops' D pins through the load enable
+     - 555 ps outside, 218 ps through one buffer and one AO21 to the D pins of the advance flop's copies
    * - ingress input
      - 341 ps outside, 431 ps to the port flop's D pin
    * - AHB
-     - 2.0 ns each way at 4 ns
+     - 2.0 ns each way at 4 ns and 0.0 ns for hold, ``hresetn`` included
    * - SRAM read
      - 218 ps access, 240 ps with the 10% derate of its typical-only view, captured in its channel
    * - time counter loop
