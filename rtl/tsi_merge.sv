@@ -318,7 +318,7 @@ module tsi_merge #(
     .agg_empty   (agg_empty),
     .agg_data    (agg_data),
     .agg_ready   (agg_ready),
-    .moved       (returned),
+    .returned    (returned),
     .empty       (egress_empty),
     .frame_sent  (frame_sent)
   );

@@ -127,44 +127,65 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
   }
 
   # port registers: the ingress inputs and ready feed them, and they drive the aggregation outputs,
-  # through repeaters only. Inverters count as repeaters, because the scan flops have QN alone.
+  # through repeaters and at most one logic cell (the output stage's select, and the AO21 before the
+  # advance flops). Inverters count as repeaters, because the scan flops have QN alone.
   set port_registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^(ing\d_|agg\d_ready$)} $name]} {
       set found 0
-      set waiting [list [$bterm getNet]]
+      set waiting [list [list [$bterm getNet] 1]]
       while {[llength $waiting]} {
-        set waiting [lassign $waiting net]
+        set waiting [lassign $waiting item]
+        lassign $item net logic
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
           if {![$iterm isInputSignal]} continue
           set inst [$iterm getInst]
-          if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-            dict set port_registers [$inst getName] $inst
-            incr found
-          } elseif {[is_repeater $inst]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal]} {
-                lappend waiting [$output getNet]
-              }
+          if {[is_register $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              dict set port_registers [$inst getName] $inst
+              incr found
+            }
+            continue
+          }
+          set left [expr {[is_repeater $inst] ? $logic : $logic - 1}]
+          if {$left < 0} continue
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend waiting [list [$output getNet] $left]
             }
           }
         }
       }
       if {!$found} {
-        fail "$name reaches no register through repeaters"
+        fail "$name reaches no register through repeaters and one logic cell"
       }
     } elseif {[regexp {^agg\d_} $name] && [$bterm getIoType] eq "OUTPUT"} {
-      set driver [driver_of [$bterm getNet]]
-      while {$driver ne "" && ![string match *dbBTerm* $driver] && [is_repeater [$driver getInst]]} {
-        set driver [driver_of [input_net [$driver getInst]]]
+      set found 0
+      set waiting [list [list [$bterm getNet] 1]]
+      while {[llength $waiting]} {
+        set waiting [lassign $waiting item]
+        lassign $item net logic
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} continue
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+          dict set port_registers [$inst getName] $inst
+          incr found
+          continue
+        }
+        set left [expr {[is_repeater $inst] ? $logic : $logic - 1}]
+        if {$left < 0} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend waiting [list [$input getNet] $left]
+          }
+        }
       }
-      if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_register [$driver getInst]]} {
-        fail "$name is not driven by a register through repeaters"
-        continue
+      if {!$found} {
+        fail "$name is not driven by a register through repeaters and one logic cell"
       }
-      dict set port_registers [[$driver getInst] getName] [$driver getInst]
     }
   }
   puts "port registers: [dict size $port_registers]"
