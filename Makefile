@@ -252,31 +252,84 @@ figures-bad: $(BUILD)/final.odb
 # hand-off views for the top
 VIEWS ?= build/views
 MODES := func25 func10 shift
-VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,SS FF,$(VIEWS)/tarsier_tsi_$(mode)_$(corner).lib))
-VIEW_FILES := $(VIEWS)/tarsier_tsi.gds $(VIEWS)/tarsier_tsi.lef $(VIEWS)/tarsier_tsi.v $(VIEWS)/tarsier_tsi.spef $(VIEW_LIBS)
+VIEW_CORNERS := SS FF
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tarsier_tsi_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/tarsier_tsi_$(mode).sdc $(VIEWS)/tarsier_tsi_budget_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tarsier_tsi_$(corner).spef)
+VIEW_FILES := $(VIEWS)/tarsier_tsi.gds $(VIEWS)/tarsier_tsi.lef $(VIEWS)/tarsier_tsi.v $(VIEWS)/tarsier_tsi_physical.v \
+	$(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/pins.csv $(VIEWS)/pins.rst $(VIEWS)/clock_tree.csv $(VIEWS)/scan_chains.txt
 
 views: $(VIEW_FILES)
+	scripts/views_check.sh $(VIEWS) 2>&1 | tee $(VIEWS)/views_check.log
 
+# one session a mode and corner
 $(VIEWS)/tarsier_tsi_%.lib: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS) \
 		$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
 
+$(VIEWS)/tarsier_tsi_%.sdc: $(BUILD)/final.odb flow/views_sdc.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)
+	MODE=$* VIEWS=$(VIEWS) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/views_sdc_$*.log
+
+$(VIEWS)/tarsier_tsi_budget_%.sdc: $(VIEWS)/tarsier_tsi_%.sdc $(VIEWS)/pins.csv scripts/views_budget.tcl
+	tclsh scripts/views_budget.tcl $* $< $(VIEWS)/pins.csv $@
+
 $(VIEWS)/tarsier_tsi.lef: $(BUILD)/final.odb flow/abstract.tcl
 	mkdir -p $(VIEWS)
 	VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
+
+$(VIEWS)/tarsier_tsi_physical.v: $(VIEWS)/tarsier_tsi.lef
+	test -s $@
+
+$(VIEWS)/pins.csv: $(BUILD)/final.odb scripts/views_pins.tcl
+	mkdir -p $(VIEWS)
+	ODB=$(BUILD)/final.odb OUT=$(VIEWS) $(OPENROAD) scripts/views_pins.tcl 2>&1 | tee $(VIEWS)/pins.log
+
+$(VIEWS)/pins.rst: $(VIEWS)/pins.csv
+	test -s $@
 
 $(VIEWS)/tarsier_tsi.gds: $(BUILD)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
+# final.v leaves out taps, fill and decaps, so it serves simulation as it is
 $(VIEWS)/tarsier_tsi.v: $(BUILD)/final.odb
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.v $@
 
-$(VIEWS)/tarsier_tsi.spef: $(BUILD)/final.odb
+# the platform has one extraction rule set, so both corners get the same parasitics
+$(VIEWS)/tarsier_tsi_%.spef: $(BUILD)/final.odb
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.spef $@
+
+# The figures script exits 1 on a missed clock tree target, and those misses stand in signoff/pending.
+# The views take its figures alone, so every functional mode and corner must have its row.
+$(VIEWS)/clock_tree.csv: $(BUILD)/final.odb scripts/clock_tree_figures.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)/clock_tree
+	ODB=$(BUILD)/final.odb OUT=$(VIEWS)/clock_tree $(FIGURE_PARASITICS) $(OPENROAD) scripts/clock_tree_figures.tcl \
+		> $(VIEWS)/clock_tree/figures.log 2>&1 || grep "^clock_tree_figures: [0-9]* failures" $(VIEWS)/clock_tree/figures.log
+	for row in func25,SS func10,SS func25,FF func10,FF; do \
+	  grep -q "^$$row," $(VIEWS)/clock_tree/clock_tree.csv || { echo "no $$row row in $(VIEWS)/clock_tree/clock_tree.csv"; exit 1; }; \
+	done
+	cp $(VIEWS)/clock_tree/clock_tree.csv $@
+
+$(VIEWS)/scan_chains.txt: $(BUILD)/final.odb scripts/chain_balance.py scripts/scan_trace.py
+	mkdir -p $(VIEWS)
+	python3 scripts/chain_balance.py --netlist $(BUILD)/final.v --out $@
+
+# the read-back must refuse a truncated Liberty file
+.PHONY: views-bad
+views-bad: $(VIEW_FILES)
+	rm -rf $(VIEWS)/cases/truncated_lib
+	mkdir -p $(VIEWS)/cases/truncated_lib
+	for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(VIEWS)/cases/truncated_lib/; done
+	rm $(VIEWS)/cases/truncated_lib/tarsier_tsi_func10_FF.lib
+	head -c 200000 $(VIEWS)/tarsier_tsi_func10_FF.lib > $(VIEWS)/cases/truncated_lib/tarsier_tsi_func10_FF.lib
+	if scripts/views_check.sh $(VIEWS)/cases/truncated_lib > $(VIEWS)/cases/truncated_lib.log 2>&1; then \
+	  echo "views_check passed a truncated Liberty file"; exit 1; \
+	fi
+	grep "^FAIL.*tarsier_tsi_func10_FF.lib" $(VIEWS)/cases/truncated_lib.log
 
 clean-flow:
 	rm -rf $(BUILD)
