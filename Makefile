@@ -159,13 +159,13 @@ ci: bench ci-flow check-floorplan-bad early
 bench:
 	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# the whole sign-off on the routed database, then the project's own checks. Every check runs
-# whatever the others give, and the target fails if any failed.
+# the whole sign-off on the routed database, then the project's own checks and the hand-off views.
+# Every check runs whatever the others give, and the target fails if any failed.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/tarsier_tsi.toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	$(MAKE) -k -j2 own-checks own-checks-bad views views-bad || status=1; \
 	exit $$status
 
 OWN_CHECKS := scan-shift four-state rate-switch clock-tree-figures design-figures
