@@ -80,7 +80,8 @@
       "+test=time10",
       "+test=rate_switch",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=egress"
     ]
   },
   "spec": "doc/plan.rst",

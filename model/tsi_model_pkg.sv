@@ -9,6 +9,7 @@ package tsi_model_pkg;
   localparam int MIN_LENGTH = 64;
   localparam int MAX_LENGTH = 2048;
   localparam int TRAILER_BYTES = 16;
+  localparam int EGRESS_FIFO_WORDS = 16;
   localparam int ORDER_MARGIN_CYCLES = 24;
   localparam int OFFSET_DELAY_CYCLES = 8;
   localparam longint STEP_LIMIT_NS = 999_999_000;
@@ -640,6 +641,14 @@ package tsi_model_pkg;
       offset_before = 0;
       offset_from_cycle = 0;
       offset_until_cycle = 0;
+    endfunction
+
+    // the waiting frame whose sequence number the header carries, modulo 2^16
+    function tsi_frame find(int seq);
+      foreach (expected[i])
+        if ((expected[i].seq & 16'hFFFF) == seq)
+          return expected[i];
+      return null;
     endfunction
 
     // a frame is certain to be taken if every committed frame still waiting could hold an entry and its lines

@@ -12,6 +12,13 @@ module tarsier_tsi_tb;
   localparam longint CORE_RESET_PS = 64000;
   localparam int     HRESET_CYCLES = 8;
   localparam longint EDGE_SLACK_PS = 2;
+  localparam int     LATENCY_LIMIT_CYCLES = 20;
+
+  // a stall this long lets the merge fill its egress FIFO behind the held word (16 reads at no less than
+  // half rate against ingress writes, through a credit loop of at most 13 cycles, take under 48); the
+  // shorter one covers the read and the aligner for the word after the held one
+  localparam int     FILL_STALL_CYCLES = 64;
+  localparam int     NEXT_STALL_CYCLES = 24;
 
   typedef enum int {
     PATTERN_FULL,
@@ -23,7 +30,11 @@ module tarsier_tsi_tb;
   typedef enum int {
     READY_HIGH,
     READY_LOW,
-    READY_RANDOM
+    READY_RANDOM,
+    READY_PERIODIC,
+    READY_EOP,
+    READY_STOP_IN_FRAME,
+    READY_STOP_AT_EOP
   } ready_e;
 
   typedef enum int {
@@ -215,6 +226,13 @@ module tarsier_tsi_tb;
   longint       monitor_since [MERGES];
   bit           monitor_hold [MERGES];
   logic [133:0] monitor_held [MERGES];
+  int           stall_cycles [MERGES];
+  int           frame_total [MERGES];
+  int           resident [MERGES];
+  int           resident_windows [MERGES];
+  int           resident_words [MERGES];
+  int           eop_stalls [MERGES];
+  int           idle_rises [MERGES];
   bit           allow_loss = 0;
   int           frames_lost = 0;
 
@@ -352,11 +370,54 @@ module tarsier_tsi_tb;
 
   // aggregation ready
 
+  // the stop modes hold ready high until the port offers the word they wait for, then turn to READY_LOW
   function automatic void drive_ready(int m);
     logic value;
+    logic fresh_eop;
+    fresh_eop = agg_valid[m] && agg_eop[m] && !monitor_hold[m];
     case (ready_mode[m])
       READY_HIGH: value = 1'b1;
       READY_LOW:  value = 1'b0;
+      READY_PERIODIC: begin
+        if (ready_left[m] <= 0) begin
+          ready_state[m] = !ready_state[m];
+          ready_left[m] = ready_state[m] ? ready_high_max[m] : ready_low_max[m];
+        end
+        ready_left[m]--;
+        value = ready_state[m];
+      end
+      // low for a while from the first cycle of each eop word, random while the port offers nothing
+      READY_EOP: begin
+        if (ready_left[m] > 0) begin
+          ready_left[m]--;
+          value = 1'b0;
+        end else if (fresh_eop) begin
+          eop_stalls[m]++;
+          ready_left[m] = $urandom_range(ready_low_max[m], 1) - 1;
+          value = 1'b0;
+        end else if (!agg_valid[m]) begin
+          value = 1'($urandom);
+          if (value && !agg_ready[m])
+            idle_rises[m]++;
+        end else begin
+          value = 1'b1;
+        end
+      end
+      READY_STOP_IN_FRAME: begin
+        value = 1'b1;
+        if (agg_valid[m] && monitor_in_frame[m] && !agg_eop[m]) begin
+          ready_mode[m] = READY_LOW;
+          value = 1'b0;
+        end
+      end
+      READY_STOP_AT_EOP: begin
+        value = 1'b1;
+        if (fresh_eop) begin
+          eop_stalls[m]++;
+          ready_mode[m] = READY_LOW;
+          value = 1'b0;
+        end
+      end
       default: begin
         if (ready_left[m] <= 0) begin
           ready_state[m] = !ready_state[m];
@@ -384,6 +445,7 @@ module tarsier_tsi_tb;
     word = {agg_sop[m], agg_eop[m], agg_empty[m], agg_data[m]};
     if (!checking) begin
       monitor_hold[m] = 0;
+      forget_stall(m);
       return;
     end
     if (!valid && word != '0)
@@ -396,8 +458,14 @@ module tarsier_tsi_tb;
       monitor_since[m] = core_cycle;
     monitor_hold[m] = valid && !ready;
     monitor_held[m] = word;
-    if (valid && ready)
+    if (!valid && resident[m] > 0)
+      fail($sformatf("agg%0d offered no word (ready %0d) while %0d words of its frame were waiting behind a stall", m, ready,
+                     resident[m]));
+    if (valid && ready) begin
       egress_word(m, word[133], word[132], word[131:128], word[127:0]);
+      count_resident(m, word[133], word[132], word[127:0]);
+    end
+    stall_cycles[m] = (valid && !ready) ? stall_cycles[m] + 1 : 0;
     if (ready && !valid && !monitor_in_frame[m] && model.merges[m].pending() == 0 && model.merges[m].undecided() == 0)
       model.merges[m].ready_held = 1;
   endfunction
@@ -440,6 +508,58 @@ module tarsier_tsi_tb;
       fail($sformatf("agg%0d frame longer than %0d bytes", m, MAX_LENGTH + TRAILER_BYTES));
       monitor_in_frame[m] = 0;
     end
+  endfunction
+
+  // words of the frame in flight that must already wait in the stage and the FIFO: the next one after a
+  // stall of NEXT_STALL_CYCLES, the next 17 after one of FILL_STALL_CYCLES, and the port must offer a word
+  // in every cycle until they have moved
+  function automatic void count_resident(int m, logic sop, logic eop, logic [127:0] data);
+    int left;
+    int known;
+    if (resident[m] > 0) begin
+      resident[m]--;
+      resident_words[m]++;
+    end
+    if (sop)
+      frame_total[m] = frame_words(m, data);
+    if (stall_cycles[m] > 0 && !eop && frame_total[m] > 0) begin
+      left = frame_total[m] - monitor_words[m].size();
+      known = (stall_cycles[m] >= FILL_STALL_CYCLES) ? EGRESS_FIFO_WORDS + 1 : (stall_cycles[m] >= NEXT_STALL_CYCLES) ? 1 : 0;
+      if (known > left)
+        known = left;
+      if (known > resident[m])
+        resident[m] = known;
+      if (known == EGRESS_FIFO_WORDS + 1)
+        resident_windows[m]++;
+    end
+    if (eop) begin
+      resident[m] = 0;
+      frame_total[m] = 0;
+    end
+  endfunction
+
+  function automatic void forget_stall(int m);
+    stall_cycles[m] = 0;
+    resident[m] = 0;
+    frame_total[m] = 0;
+  endfunction
+
+  // egress words of the committed frame that a sop word starts, from the header that every generated frame
+  // carries; 0 when no waiting frame matches
+  function automatic int frame_words(int m, logic [127:0] data);
+    int port;
+    int seq;
+    tsi_frame frame;
+    if ((data[127:120] & 8'hF8) != FRAME_TAG)
+      return 0;
+    port = data[122:120];
+    if (port / PORTS_PER_MERGE != m)
+      return 0;
+    seq = data[119:104];
+    frame = model.ports[port].find(seq);
+    if (frame == null)
+      return 0;
+    return egress_words(frame.length());
   endfunction
 
   // with losses allowed, frames that a later frame of the same port overtook count as lost
@@ -990,6 +1110,7 @@ module tarsier_tsi_tb;
     for (int m = 0; m < MERGES; m++) begin
       monitor_in_frame[m] = 0;
       monitor_words[m].delete();
+      forget_stall(m);
     end
   endfunction
 
@@ -1667,6 +1788,11 @@ module tarsier_tsi_tb;
       monitor_since[m] = 0;
       monitor_first_cycle[m] = 0;
       monitor_first_move[m] = 0;
+      forget_stall(m);
+      resident_windows[m] = 0;
+      resident_words[m] = 0;
+      eop_stalls[m] = 0;
+      idle_rises[m] = 0;
     end
     foreach (edge_ring[i])
       edge_ring[i] = 0;
@@ -1848,6 +1974,223 @@ module tarsier_tsi_tb;
       for (int i = 0; i < 4; i++)
         void'(send(p, MIN_LENGTH + $urandom_range(15, 0), 1, PATTERN_LINE, 5));
     drain();
+  endtask
+
+  function automatic bit merge_busy(int m);
+    for (int p = PORTS_PER_MERGE * m; p < PORTS_PER_MERGE * (m + 1); p++)
+      if (lane_words[p].size() != 0)
+        return 1;
+    return model.merges[m].pending() != 0 || monitor_in_frame[m];
+  endfunction
+
+  // ready high until the port offers a word of a frame after its first and before its last, then low
+  task automatic stop_in_frame(int m, output bit stopped);
+    set_ready(m, READY_STOP_IN_FRAME);
+    while (ready_mode[m] != READY_LOW && merge_busy(m))
+      @(negedge core_ref);
+    stopped = ready_mode[m] == READY_LOW;
+  endtask
+
+  // a periodic ready while the merge has traffic, broken now and then by a stall that fills the FIFO
+  task automatic pattern_with_stalls(int m, int high, int low);
+    bit stopped;
+    while (merge_busy(m)) begin
+      stop_in_frame(m, stopped);
+      if (stopped)
+        wait_cycles($urandom_range(120, FILL_STALL_CYCLES));
+      set_ready(m, READY_PERIODIC, high, low);
+      wait_cycles($urandom_range(500, 200));
+    end
+  endtask
+
+  // stalls of 40 cycles or more, most inside a frame, released to ready high or every other cycle
+  task automatic long_stalls(int m, int count);
+    bit stopped;
+    for (int i = 0; i < count; i++) begin
+      if (i % 4 == 3) begin
+        set_ready(m, READY_LOW);
+      end else begin
+        stop_in_frame(m, stopped);
+        if (!stopped)
+          break;
+      end
+      wait_cycles($urandom_range(160, 40));
+      if (i % 2)
+        set_ready(m, READY_PERIODIC, 1, 1);
+      else
+        set_ready(m, READY_HIGH);
+      wait_cycles($urandom_range(150, 40));
+    end
+    set_ready(m, READY_HIGH);
+  endtask
+
+  // a long frame on each merge with ready low, released once the stage and the FIFO have filled; the 18
+  // words from the release on must move back to back, which needs all 16 credits back
+  task automatic full_rate_burst(int round);
+    int armed [MERGES];
+    int waited;
+    set_ready(0, READY_LOW);
+    set_ready(1, READY_LOW);
+    for (int m = 0; m < MERGES; m++) begin
+      armed[m] = resident_windows[m];
+      void'(send(PORTS_PER_MERGE * m + (round + m) % PORTS_PER_MERGE, $urandom_range(1200, 400), 1, PATTERN_FULL));
+    end
+    waited = 0;
+    while (agg_valid != 2'b11 && waited < 2000) begin
+      @(negedge core_ref);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("testbench: the burst frames were never offered");
+    wait_cycles(FILL_STALL_CYCLES + $urandom_range(40, 4));
+    set_ready(0, READY_HIGH);
+    set_ready(1, READY_HIGH);
+    wait_cycles(EGRESS_FIFO_WORDS + 8);
+    for (int m = 0; m < MERGES; m++)
+      if (resident_windows[m] == armed[m])
+        fail($sformatf("testbench: the burst on merge %0d was not checked as a full FIFO", m));
+    drain();
+  endtask
+
+  // lone 64-byte frames offered within the latency limit whatever ready does while the port is idle
+  task automatic idle_latency(int trials);
+    tsi_frame frames [$];
+    for (int trial = 0; trial < trials; trial++) begin
+      for (int m = 0; m < MERGES; m++)
+        case ((trial + m) % 4)
+          0:       set_ready(m, READY_LOW);
+          1:       set_ready(m, READY_PERIODIC, 1, 1);
+          2:       set_ready(m, READY_PERIODIC, 1, 4);
+          default: set_ready(m, READY_EOP, 1, 6);
+        endcase
+      wait_cycles($urandom_range(60, 20));
+      frames.delete();
+      for (int m = 0; m < MERGES; m++)
+        frames.push_back(send(PORTS_PER_MERGE * m + (trial + 2 * m) % PORTS_PER_MERGE, MIN_LENGTH, 1,
+                              trial % 2 ? PATTERN_LINE : PATTERN_FULL));
+      wait_lanes();
+      wait_cycles(LATENCY_LIMIT_CYCLES + 10);
+      set_ready(0, READY_PERIODIC, 1, 1);
+      set_ready(1, READY_PERIODIC, 1, 1);
+      drain();
+      foreach (frames[i])
+        if (!frames[i].received)
+          fail($sformatf("%s not received", frames[i].describe()));
+        else if (frames[i].first_cycle - frames[i].eop_cycle > LATENCY_LIMIT_CYCLES)
+          fail($sformatf("%s offered %0d cycles after its last ingress word with the port idle before it, over %0d",
+                         frames[i].describe(), frames[i].first_cycle - frames[i].eop_cycle, LATENCY_LIMIT_CYCLES));
+    end
+  endtask
+
+  // aggM_ready every other cycle, one cycle in 3 and in 5, long stalls, stalls on eop words, ready rising
+  // with no word offered, the idle merge's credits, and core resets while a port is stalled inside a frame
+  task automatic test_egress();
+    int       patterns [3][MERGES][2];
+    bit       stopped;
+    int       stall_count;
+    int       rise_count;
+
+    write_reg(REG_UNIT, 32'(random_unit()));
+
+    // periodic ready with sustained traffic
+    patterns = '{'{'{1, 1}, '{1, 2}}, '{'{1, 4}, '{1, 1}}, '{'{1, 2}, '{1, 4}}};
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 16; i++)
+          void'(send(p, $urandom_range(400, MIN_LENGTH), $urandom_range(7, 0) != 0, PATTERN_LINE, $urandom_range(4, 0)));
+      fork
+        pattern_with_stalls(0, patterns[round][0][0], patterns[round][0][1]);
+        pattern_with_stalls(1, patterns[round][1][0], patterns[round][1][1]);
+      join
+      drain();
+    end
+
+    // long stalls in long frames
+    set_ready(0, READY_HIGH);
+    set_ready(1, READY_HIGH);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 8; i++)
+        void'(send(p, $urandom_range(1500, 300), 1, any_pattern(), $urandom_range(8, 0)));
+    fork
+      long_stalls(0, 8);
+      long_stalls(1, 8);
+    join
+    drain(60000);
+
+    // ready falling on the first cycle of eop words and toggling while the port offers nothing
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 12; i++)
+        void'(send(p, (i % 3) ? $urandom_range(80, MIN_LENGTH) : $urandom_range(300, 81), 1, any_pattern(), $urandom_range(40, 0)));
+    set_ready(0, READY_EOP, 1, 3);
+    set_ready(1, READY_EOP, 1, 12);
+    wait_cycles(300);
+
+    // FRAMES_OUT leaves out a frame whose eop word is held
+    for (int round = 0; round < 2; round++)
+      for (int m = 0; m < MERGES; m++) begin
+        set_ready(m, READY_STOP_AT_EOP);
+        while (ready_mode[m] != READY_LOW && merge_busy(m))
+          @(negedge core_ref);
+        if (ready_mode[m] != READY_LOW) begin
+          fail($sformatf("testbench: merge %0d offered no eop word to stop on", m));
+          continue;
+        end
+        wait_cycles($urandom_range(60, 40));
+        counters_exact = 1;
+        read_reg(merge_reg(m));
+        counters_exact = 0;
+        set_ready(m, READY_EOP, 1, 6);
+      end
+    drain();
+    stall_count = eop_stalls[0] + eop_stalls[1];
+    rise_count = idle_rises[0] + idle_rises[1];
+    if (eop_stalls[0] < 20 || eop_stalls[1] < 20 || idle_rises[0] < 20 || idle_rises[1] < 20)
+      fail($sformatf("testbench: %0d and %0d stalls on eop words, %0d and %0d rises of ready with no word offered",
+                     eop_stalls[0], eop_stalls[1], idle_rises[0], idle_rises[1]));
+
+    // drained with ready every other cycle, then idle merges
+    set_ready(0, READY_PERIODIC, 1, 1);
+    set_ready(1, READY_PERIODIC, 1, 1);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        void'(send(p, $urandom_range(600, MIN_LENGTH), 1, PATTERN_LINE, 2));
+    drain();
+    wait_cycles(100);
+    idle_latency(8);
+    for (int round = 0; round < 2; round++) begin
+      set_ready(0, READY_PERIODIC, 1, 1);
+      set_ready(1, READY_PERIODIC, 1, 4);
+      wait_cycles(100);
+      full_rate_burst(round);
+    end
+
+    // core reset while merge 1 is stalled inside a frame; in odd rounds ready rises for the cycle in which
+    // core_rst_n falls, so the offered word may move
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 6; i++)
+          void'(send(p, $urandom_range(900, 200), 1, any_pattern(), $urandom_range(6, 0)));
+      set_ready(0, READY_PERIODIC, 1, round % 2 + 1);
+      wait_cycles(200);
+      stop_in_frame(1, stopped);
+      if (!stopped)
+        fail("testbench: merge 1 never inside a frame before the core reset");
+      wait_cycles($urandom_range(80, 1));
+      if (round % 2)
+        set_ready(1, READY_HIGH);
+      @(negedge core_ref);
+      #(core_period() * $urandom_range(3, 0) / 8 + 3);
+      core_assert();
+      #(CORE_RESET_PS + $urandom_range(20000, 0));
+      core_release();
+      set_ready(0, READY_HIGH);
+      set_ready(1, READY_HIGH);
+      wait_core_running();
+      full_rate_burst(round);
+    end
+
+    note($sformatf("%0d and %0d stalls released with a full FIFO, %0d and %0d words checked behind stalls; %0d eop stalls, %0d rises with no word",
+                   resident_windows[0], resident_windows[1], resident_words[0], resident_words[1], stall_count, rise_count));
   endtask
 
   // long frames read while the same port writes at line rate, with other ports queued behind
@@ -3089,6 +3432,7 @@ module tarsier_tsi_tb;
       "all_ports":    test_all_ports();
       "workload":     test_workload();
       "backpressure": test_backpressure();
+      "egress":       test_egress();
       "collisions":   test_collisions();
       "drops":        test_drops();
       "time":         test_time();
