@@ -237,18 +237,28 @@ with the fix that the next pass makes.
    * - L2
      - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
      - medium
-     - open. The output flops on their own enables were tried in run route-2 and made it worse: the ready path then reaches 160 D inputs through an OR, three buffer levels and the merged select logic, and the free-tree output registers came 61 ps ahead of the mean, so setup fell to -139 ps on the output data flops. That RTL is reverted. The gate split into ten, one per slice of at most 21 flops, ran to global route (trial grt-l2) and was worse again, -164 ps: each gate's clock came 35 ps later, but the enable reached ten gates spread over the output flops and arrived 105 ps later. Route-3, with the single gate, misses by 72 ps at SS (the gate's clock pin 168 ps ahead of the mean) and passes at TT and FF. Next: a later clock at the gate over a shallower tree, or the gate and its enable logic beside the ready pin.
+     - open. The output flops on their own enables were tried in run route-2 and made it worse: the ready path then reaches 160 D inputs through an OR, three buffer levels and the merged select logic, and the free-tree output registers came 61 ps ahead of the mean, so setup fell to -139 ps on the output data flops. That RTL is reverted. The gate split into ten, one per slice of at most 21 flops, ran to global route (trial grt-l2) and was worse again, -164 ps: each gate's clock came 35 ps later, but the enable reached ten gates spread over the output flops and arrived 105 ps later. Route-3, with the single gate, misses by 72 ps at SS (the gate's clock pin 168 ps ahead of the mean) and passes at TT and FF. The third attempt changes the architecture: the output stage of the specification (reviewed in rows O1 to O7) takes ready into 17 advance flops alone and sends the word from next or skid through one select, with no clock gate on the port side.
      - sign-off slack in ``func25``
    * - L3
      - Three quarters of the registers sit behind 233 clock gates that the tree reaches through its own levels, so the mean core latency is about 540 ps against 420.
      - medium
-     - open: fewer and larger gates nearer the root, or cloned gates in a shallower tree.
+     - open. Cloning every gate into one gate a cluster of 20 registers (trial cts-clone) left the median group latency at 493 ps, since the builder's binary tree above the gates costs about 30 ps a level over seven levels after the test mux, and it took 4,573 padding buffers. The tree needs fewer, stronger levels to the gates before cloning can pay.
      - ``scripts/clock_tree_figures.tcl``
    * - L4
      - In route-3 ``hresetn`` was bounded like an asynchronous input, by one ``hclk`` period (4.0 ns) with ``-ignore_clock_latency`` and its hold check cut, although the RTL uses it without a synchronizer as the synchronous reset of the AHB slave and of the bridge's ``hclk`` half (40 endpoints). With the AHB system's 2.0 ns outside, the bound let the release arrive up to 6 ns after its ``hclk`` edge, and with no hold check a release near an edge could reach some of the 40 flops one edge before the rest, so an access in the first cycle after ``hresetn`` (S2) could be lost. Route-3's slowest path used about 110 ps of the bound, and its hold is not known.
      - medium
      - ``hresetn`` is one of the AHB inputs in ``func25`` and ``func10``, with 2.0 ns maximum and 0.0 ns minimum input delay on ``hclk``, so setup and hold are both checked. In ``shift`` it keeps the one-scan-period bound, since the flops that it reaches take SI there.
      - sign-off setup and hold slack from ``hresetn``, and the port constrained in ``func25`` and ``func10``, in the next full run
+   * - L5
+     - The ASAP7 scan flop checks SI hold against CLK without a condition, so ``scan_en``'s case analysis leaves the chains timed in every mode. Route-3's chains ran in strips of the core across clock groups, so about 29,500 neighbour pairs carried the skew between two groups into an SI check, and 32,597 of route-3's 41,608 hold buffers drove SI pins.
+     - medium
+     - each chain runs through one clock group in placement order (a gate's registers, or a tile of a free tree) and joins groups 417 times in all. On route-3's placement the SI endpoints within 10 ps of hold after the tree fell from 18,758 to 1,972 and the func25 hold repair from 27,815 buffers to 16,988 (trial grt-5). The functional hold repair that remains comes from the skew between groups (L3).
+     - trial grt-5 (``runs/closure.rst``), route-4
+   * - L6
+     - Route-3's detailed routing peaked at 47.8 GB at 10 threads and fitted only with swap, which a fresh 47 GB machine without swap does not have.
+     - medium
+     - fewer hold buffers (L5) shrink the netlist by about 23,000 cells at global route; the route thread count stays pinned at 10, and every long run records its peak.
+     - route-4's peak (``runs/route_4.rst``)
 
 Review of the output stage
 --------------------------

@@ -460,6 +460,52 @@ registers of its channel.
 The core registers' mean latency is given to chip integration per mode by
 ``scripts/clock_tree_figures.tcl`` (``build/figures/clock_tree.csv``).
 
+The requirement asks for 420 ps of insertion delay through the mux, with
+80 ps of skew. The budget counts from ``ref25_clk`` at SS, and ``ref10_clk``
+takes the same path through its own gate of the switch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Stage
+     - Budget (ps)
+     - Built (ps)
+   * - pin to the buffer at the pin
+     - 30
+     - 32
+   * - run of 142 um north to the buffer beside the switch
+     - 60
+     - 66
+   * - switch gate and OR
+     - 45
+     - 44
+   * - test mux (AO22x2) onto the root net
+     - 40
+     - 46
+   * - trunk, root buffer to the last level before the leaf
+     - 150
+     - 210 to 240 (six to seven BUFx12f levels of about 30 ps)
+   * - clock gate (gated registers) or nothing
+     - 25
+     - 25 to 30
+   * - leaf buffer and leaf net
+     - 70
+     - 50 to 110, and two more buffer levels below each gate
+   * - total, mean over the registers
+     - 420
+     - 484 median group before padding, 504 mean after it
+
+The stage figures of the built tree come from path reports at SS on the tree
+of trial cts-clone (route-3's placement), and the group figures from the tree
+stage of grt-6. The tree as built spends about 60 ps more than the budget in the trunk,
+because the builder's tree branches in two at every level, and the gated
+registers sit two buffer levels below their gate. The padding of every group
+to the latest then sets the mean. Cloning the gates to their clusters (trial
+cts-clone) did not remove the levels below them. Meeting the budget takes a
+trunk of fewer, stronger levels that reaches the clock gates and the free
+leaf buffers directly, which is open (review L3).
+
 The request gate of each branch reads both stages of the other branch's
 synchronizer straight from the stages' own outputs, ahead of the fanout
 buffers that ``rate_10g`` gets across the core, so that the two stages reach

@@ -134,6 +134,52 @@ FF, with its TNS. Cell area counts the SRAMs.
      -
      -
      - ``route_3.rst``
+   * - grt-5
+     - 922603e (frozen)
+     - global route with the chains by clock group (4eaa639), from route-3's
+       global placement at 6 threads
+     - -118.8
+     - -201
+     - -11.3 (TNS -34), both corners
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - cts-clone
+     - 922603e (frozen)
+     - clock tree and repair, with every clock gate cloned to its register
+       clusters (not committed), from route-3's placement at 6 threads;
+       stopped in the func10 hold session
+     -
+     -
+     - 27,085 hold buffers in func25
+     -
+     -
+     -
+     - ``closure.rst``
+   * - route-hold
+     - 922603e (frozen)
+     - hold repair at global route on global route's parasitics (not
+       committed), on grt-5's database; stopped after 11 minutes in its
+       first pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - grt-6
+     - b86716f (output stage of the specification)
+     - global route, synthesis to global route with the flow of 1865d74 at
+       6 threads
+     - +2.4
+     - 0
+     - -6.1 (TNS -13), both corners
+     - 0
+     -
+     - 33,852 with SRAMs
+     - ``closure.rst``
 
 RTL freeze
 ----------
@@ -150,4 +196,10 @@ design review L2: the output flops of the merges on their own enables
 the frozen RTL through ``make signoff`` from a clean checkout. A second
 attempt at L2, one output clock gate per slice of at most 21 flops, ran to
 global route (grt-l2) and was worse still, so it was not committed
-(``route_3.rst``). L2 and L3 stand as reasons for a later change.
+(``route_3.rst``). The third attempt at L2 changed the architecture: the
+output stage of the specification, reviewed before its RTL (review rows O1
+to O7), is in b86716f, for route-3's slack report. Its cells after scan
+replacement take 19,251.4 um2, 326 um2 more, which is 52.55% of the frozen
+outline. The outline stays as frozen (the floorplan keeps it for every
+netlist), so the starting utilization is now over the own check's 52 +- 0.5%.
+L3 stands as a reason for a later change.

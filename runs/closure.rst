@@ -1,0 +1,208 @@
+Closure trials after route-3
+============================
+
+Route-3 ended with 41,608 hold buffers in a 161,840-cell netlist, setup
+missed at the output clock gates (review L2), a mean core latency of 491 ps
+against 420 (L3) and hold misses after routing. These trials judged a fix for
+each class at the clock tree or at global route, on route-3's databases or on
+a new synthesis, before route-4 took them together. Each trial ran its stages
+from a copy of the flow in a scratch folder at 6 threads.
+
+Hold buffers and scan stitching (grt-5)
+---------------------------------------
+
+The ASAP7 scan flop checks SI hold against CLK without a condition, so
+``scan_en``'s case analysis leaves the chain paths timed in every mode. The
+chains of route-3 ran in 16 strips of the core, up the west half of each strip
+and down the east half, so nearly every pair of neighbours sat behind
+different clock gates and carried their skew into an SI hold check. Route-3's
+final netlist, traced from each hold buffer to its loads, showed where the
+buffers went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Loads of a hold buffer chain in route-3's final netlist
+     - Buffers
+   * - SI pins only
+     - 26,098
+   * - SI pins and logic (a QN net that is also the next SI)
+     - 6,499
+   * - D pins only
+     - 2,329
+   * - SRAM input pins
+     - 1,428
+   * - other logic
+     - 5,254
+   * - total
+     - 41,608
+
+``flow/stitch.tcl`` now groups the scan flops by the net on their clock pins
+before the tree (one group a clock gate), splits the free trees' registers
+into 15 um tiles, orders the groups in a serpentine over 20 um columns by
+their centres, and runs each group in nearest-neighbour order. The sequence
+is cut into 16 equal chains. On route-3's global placement this gave 417
+joins between groups where there had been about 29,500, 2 lockup latches
+and 86.7 mm of chain wire against 59.7 mm. Trial grt-5 ran the flow of
+4eaa639 from that stitching, on route-3's placement and RTL, to global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Figure
+     - route-3
+     - grt-5
+   * - endpoints within 10 ps of hold at FF after the tree, SI
+     - 18,758
+     - 1,972
+   * - the same, D
+     - 5,329
+     - 5,603
+   * - hold buffers of the func25 repair after the tree
+     - 27,815
+     - 16,988
+   * - hold buffers of the func10 and shift sessions
+     - 189 and 1,128
+     - 7 and 393
+   * - cells at global route
+     - 161,832
+     - 138,184
+   * - setup at global route (SS, ps)
+     - -92.5
+     - -118.8
+   * - hold at global route (FF, ps)
+     - -14.9 (TNS -652)
+     - -11.3 (TNS -34)
+   * - overflow at global route
+     - 0 (21.65%)
+     - 0 (21.77%)
+
+Setup at global route failed only at the two output clock gates' enables
+(-118.8 and -81.8 ps), the paths that the new output stage removes. The SI
+share of the hold repair is gone. The rest of it is functional: 5,603 D
+endpoints within 10 ps, the skew between clock groups (L3), which stitching
+does not touch.
+
+Clock gates at the leaf (cts-clone)
+-----------------------------------
+
+A scripted stage between placement and the tree cloned every clock gate with
+more than 20 registers into one gate a cluster (recursive bisection of the
+registers by location), placed at the cluster, so that each gated register
+sat one gate below the trunk. On route-3's placement 226 gates became 1,204.
+The tree did not get shallower. The builder gave the 1,212 gate pins a macro
+tree of its own, and still built two buffer levels under each 20-register
+gate, so the median group latency stayed at 493 ps (491 without clones). The
+path report of a cloned group at SS showed where the latency is:
+
+.. code-block:: text
+
+   188.4 ^ u_core_test_mux.u_cell/Y (AO22x2_ASAP7_75t_L)
+   ...     five levels of BUFx12f_ASAP7_75t_L, about 30 ps each
+   425.9 ^ clkbuf_leaf_66_core_clk/Y (BUFx8_ASAP7_75t_L)
+   455.6 ^ gen_merge[0].u_merge.u_aligner.u_word_gate.u_cell_leaf4/GCLK (ICGx2_ASAP7_75t_L)
+   478.3 ^ clkbuf_0_gen_merge[0].u_merge.u_aligner.u_word_gate.gated_clk_leaf4/Y (BUFx12f_ASAP7_75t_L)
+   502.0 ^ clkbuf_1_1__f_gen_merge[0].u_merge.u_aligner.u_word_gate.gated_clk_leaf4/Y (BUFx12f_ASAP7_75t_L)
+
+The free registers' tree is as deep: seven BUFx12f levels and a BUFx8 leaf
+after the test mux, 457 ps at the flop. The padding of each of the 1,213
+groups to the latest took 4,573 delay buffers (830 without clones). The
+trial kept route-3's chains, and the repair after the tree found 23,938 hold
+endpoints and inserted 27,085 buffers, against 27,815 in route-3. A second run with
+smaller clusters (8 gates within 40 um, 20 registers within 30 um) gave a
+median of 491.5 ps. Cloning alone does not shorten the tree, so it is not in
+the flow. What sets the latency is the builder's binary tree above the gates,
+about 30 ps a level, and the 188 ps up to the test mux output.
+
+Hold at global route (route-hold)
+---------------------------------
+
+Route-3's hold slack at global route and after routing, per endpoint in
+``func25``, moved by these amounts (routed minus global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 14
+
+   * - Corner, pin
+     - Endpoints
+     - Mean (ps)
+     - 5th percentile
+     - 1st percentile
+     - Worst
+   * - FF, SI
+     - 29,169
+     - -0.4
+     - -5.0
+     - -10.1
+     - -17.3
+   * - FF, D
+     - 16,351
+     - -2.4
+     - -10.4
+     - -12.9
+     - -20.5
+   * - SS, D
+     - 1,443
+     - -6.3
+     - -18.5
+     - -21.1
+     - -27.4
+
+The worst misses after routing (to -25.2 ps at FF) were already negative at
+global route (to -14.9 ps), in the 1PPS time capture (``u_pps_time``). A hold
+repair at global route on global route's parasitics, with a margin of 15 ps
+from this table, found 13,823 endpoints within the margin on grt-5's database
+and had not finished its first pass after 11 minutes, so it was stopped and
+is not in the flow. The repair stays after the tree (margin 10 ps), and the
+residue after routing is for ``make eco``.
+
+The output stage at global route (grt-6)
+----------------------------------------
+
+Trial grt-6 ran the RTL of b86716f (the output stage of the specification)
+with the flow of 4eaa639 (chains by clock group) from synthesis to global
+route, at 6 threads. Synthesis gave 19,251.4 um2 of cells after scan
+replacement, 326 um2 more than the frozen RTL, which is 52.55% of the frozen
+outline. The setup misses at the output clock gates are gone with the gates,
+and nothing else came close:
+
+.. code-block:: text
+
+   worst slack max 2.44
+   tns max 0.00
+   worst slack min -6.06
+   tns min -13.47
+   agg1_valid (output)                   850.56  848.12    2.44 (MET)
+   u_time_counter.nanoseconds[11]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1335.05 1332.22    2.83 (MET)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure at global route
+     - route-3
+     - grt-5
+     - grt-6
+   * - setup at SS (ps)
+     - -92.5
+     - -118.8
+     - +2.4
+   * - hold at FF (ps)
+     - -14.9 (TNS -652)
+     - -11.3 (TNS -34)
+     - -6.1 (TNS -13)
+   * - hold buffers after the tree (func25, func10, shift)
+     - 27,815, 189, 1,128
+     - 16,988, 7, 393
+     - 15,098, 10, 327
+   * - cells
+     - 161,832
+     - 138,184
+     - 139,172
+   * - overflow
+     - 0
+     - 0
+     - 0
