@@ -47,13 +47,6 @@ reason = "the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] (a
 # clock-domain crossings, first match first
 
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func25", "func10"]
-reason = "scan_out is read only in shift, where every chain runs on the scan clock, so in the functional modes the last flop of a chain drives it with no receiver."
-
-[[crossing]]
 scheme = "static"
 from = ["rate_strap"]
 reason = "rate_strap is a deployment strap that is fixed while the block is powered, and it is read only as the reset value of the rate select and as the switch request while core_rst_n is asserted."
