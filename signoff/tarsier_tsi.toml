@@ -28,6 +28,13 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# hresetn is the AHB-Lite reset (HRESETn) and takes the AHB budget of 2.0 ns, which the AHB entry of
+# the limits does not list
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func25", "func10"]
+input_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
