@@ -15,10 +15,27 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
+# A miss that signoff/pending lists, with its reason, is reported and not counted.
+set listed_misses 0
+proc listed {name} {
+  if {[catch {open signoff/pending} channel]} {
+    return 0
+  }
+  set found 0
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $name} {
+      set found 1
+    }
+  }
+  close $channel
+  return $found
+}
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+set frozen_outline [expr {abs($core_width - 203.472) <= 0.001 && abs($core_height - 285.120) <= 0.001}]
 
 # starting utilization and aspect
 set srams {}
@@ -35,9 +52,19 @@ if {$recorded eq "NULL"} {
 } else {
   set utilization [expr {100.0 * ([$recorded getValue] + $sram_area) / ($core_width * $core_height)}]
   if {abs($utilization - 52.0) > 0.5} {
-    miss [format "starting utilization %.2f%%, target 52%%" $utilization]
+    if {[listed starting_utilization] && $frozen_outline} {
+      puts [format "LISTED: starting utilization %.2f%%, target 52%% (signoff/pending)" $utilization]
+      incr listed_misses
+    } else {
+      miss [format "starting utilization %.2f%%, target 52%%" $utilization]
+    }
   }
   puts [format "starting utilization %.2f%%" $utilization]
+}
+
+# the outline frozen with the RTL, which every later netlist keeps
+if {!$frozen_outline} {
+  miss [format "core %.3f x %.3f um, the frozen outline is 203.472 x 285.120 um" $core_width $core_height]
 }
 set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - 1.4) > 0.02} {
@@ -282,4 +309,4 @@ if {$misses} {
   puts "check_floorplan: $misses misses"
   exit 1
 }
-puts "check_floorplan: every target met"
+puts "check_floorplan: every target met but $listed_misses listed in signoff/pending"

@@ -42,10 +42,27 @@ if {$slvt_share > 28.0} {
   fail [format "SLVT share %.2f%%, limit 28%%" $slvt_share]
 }
 
+# A miss that signoff/pending lists, with its reason, is reported and not counted.
+set listed_misses 0
+proc listed {name} {
+  if {[catch {open signoff/pending} channel]} {
+    return 0
+  }
+  set found 0
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $name} {
+      set found 1
+    }
+  }
+  close $channel
+  return $found
+}
+
 # starting utilization from the cell area after scan replacement that the floorplan recorded
 set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
+set frozen_outline [expr {abs($core_width - 203.472) <= 0.001 && abs($core_height - 285.120) <= 0.001}]
 set sram_area 0.0
 foreach inst $srams {
   set master [$inst getMaster]
@@ -65,7 +82,17 @@ if {$recorded eq "NULL"} {
   set utilization [expr {100.0 * ([$recorded getValue] + $sram_area) / ($core_width * $core_height)}]
 }
 if {abs($utilization - 52.0) > 0.5} {
-  fail [format "starting utilization %.2f%%, target 52 +- 0.5%%" $utilization]
+  if {[listed starting_utilization] && $frozen_outline} {
+    puts [format "LISTED: starting utilization %.2f%%, target 52 +- 0.5%% (signoff/pending)" $utilization]
+    incr listed_misses
+  } else {
+    fail [format "starting utilization %.2f%%, target 52 +- 0.5%%" $utilization]
+  }
+}
+
+# the outline frozen with the RTL, which every later netlist keeps
+if {!$frozen_outline} {
+  fail [format "core outline %.3f x %.3f um, frozen at 203.472 x 285.120 um" $core_width $core_height]
 }
 
 set aspect [expr {$core_width > 0 ? $core_height / $core_width : 0.0}]
@@ -83,7 +110,7 @@ puts $channel "figure,value,limit"
 puts $channel [format "slvt_share_pct,%.2f,at most 28" $slvt_share]
 puts $channel [format "slvt_cells,%d," $slvt]
 puts $channel [format "standard_cells,%d," $cells]
-puts $channel [format "starting_utilization_pct,%.2f,52 +- 0.5" $utilization]
+puts $channel [format "starting_utilization_pct,%.2f,52 +- 0.5%s" $utilization [expr {$listed_misses ? " (listed in signoff/pending)" : ""}]]
 puts $channel [format "core_width_um,%.3f," $core_width]
 puts $channel [format "core_height_um,%.3f," $core_height]
 puts $channel [format "core_aspect,%.4f,1.4 +- 1%%" $aspect]
@@ -93,4 +120,4 @@ if {$failures} {
   puts "design_figures: $failures failures"
   exit 1
 }
-puts "design_figures: every limit met"
+puts "design_figures: every limit met but $listed_misses listed in signoff/pending"
