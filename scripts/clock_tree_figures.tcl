@@ -126,15 +126,16 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
     puts "registers on tree $tree: $count"
   }
 
-  # port registers: the ingress inputs and ready feed them, and they drive the aggregation outputs,
-  # through repeaters and at most one logic cell (the output stage's select, and the AO21 before the
-  # advance flops). Inverters count as repeaters, because the scan flops have QN alone.
+  # port registers: the ingress inputs and ready feed them through repeaters and at most two logic
+  # cells (synthesis puts the advance flops' set ahead of their AO21), and they drive the aggregation
+  # outputs through repeaters and at most one (the output stage's select). Inverters count as
+  # repeaters, because the scan flops have QN alone.
   set port_registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^(ing\d_|agg\d_ready$)} $name]} {
       set found 0
-      set waiting [list [list [$bterm getNet] 1]]
+      set waiting [list [list [$bterm getNet] 2]]
       while {[llength $waiting]} {
         set waiting [lassign $waiting item]
         lassign $item net logic
@@ -159,7 +160,7 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
         }
       }
       if {!$found} {
-        fail "$name reaches no register through repeaters and one logic cell"
+        fail "$name reaches no register through repeaters and two logic cells"
       }
     } elseif {[regexp {^agg\d_} $name] && [$bterm getIoType] eq "OUTPUT"} {
       set found 0
