@@ -644,8 +644,11 @@ module tarsier_tsi_tb;
     tsi_port_model port;
     port = model.ports[p];
     if (core_in_reset) begin
-      if (owner != null)
+      if (owner != null) begin
         owner.fate = FATE_DISCARD;
+        if (word.sop)
+          owner.sop_cycle = core_cycle;
+      end
       port.open_frame = null;
       return;
     end
@@ -3019,6 +3022,9 @@ module tarsier_tsi_tb;
     int             span;
     logic [4:0]     unit;
     word_t          junk;
+    tsi_frame       frame;
+    tsi_frame       late_frames [$];
+    tsi_frame       first_frames [$];
 
     write_reg(REG_UNIT, 32'(random_unit()));
 
@@ -3043,7 +3049,7 @@ module tarsier_tsi_tb;
       // the 3 ps keep the fall off the rising edge that one of these points would meet
       #(core_period() * (2 * round + $urandom_range(1, 0)) / 8 + 3);
       core_assert();
-      #(CORE_RESET_PS + (round == 0 ? 0 : $urandom_range(40000, 0)));
+      #(CORE_RESET_PS / 2);
       for (int p = 0; p < PORTS; p++) begin
         push_junk(p, 2, 1);
         junk = idle_word();
@@ -3051,7 +3057,38 @@ module tarsier_tsi_tb;
         junk.sop = 1'b1;
         push_entry(p, junk, null);
       end
+      #(CORE_RESET_PS / 2 + (round == 0 ? 0 : $urandom_range(40000, 0)));
       core_release();
+
+      // the lanes start at the next falling edge, three cycles ahead of cycle 0: two junk words, then in the
+      // last cycle before cycle 0 a whole frame, nothing, or a lone sop word, and in the last two cases a
+      // frame from cycle 0; each port meets all three over the rounds
+      late_frames.delete();
+      first_frames.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        if (lane_words[p].size() != 0)
+          fail($sformatf("testbench: lane %0d not empty at the core release", p));
+        push_junk(p, 2, 1);
+        case ((p + round) % 3)
+          0: begin
+            frame = new_frame(p, $urandom_range(150, MIN_LENGTH), 1);
+            push_frame(p, frame, PATTERN_FULL);
+            late_frames.push_back(frame);
+          end
+          1: begin
+            push_idle(p, 1);
+            first_frames.push_back(send(p, $urandom_range(150, MIN_LENGTH), 1));
+          end
+          default: begin
+            junk = idle_word();
+            junk.valid = 1'b1;
+            junk.sop = 1'b1;
+            junk.eop = 1'b0;
+            push_entry(p, junk, null);
+            first_frames.push_back(send(p, $urandom_range(150, MIN_LENGTH), 1));
+          end
+        endcase
+      end
       set_ready(0, READY_HIGH);
       reads_after_reset(8);
       wait_core_running();
@@ -3063,6 +3100,15 @@ module tarsier_tsi_tb;
       for (int p = 0; p < PORTS; p++)
         void'(send(p, $urandom_range(150, MIN_LENGTH), 1, PATTERN_FULL, 3));
       drain();
+
+      // the frames must have met the cycles they were placed for
+      foreach (late_frames[i])
+        if (late_frames[i].sop_cycle != core_start_cycle - 1 || late_frames[i].fate != FATE_DISCARD || late_frames[i].received)
+          fail($sformatf("testbench: %s not presented in the cycle before cycle %0d and discarded", late_frames[i].describe(),
+                         core_start_cycle));
+      foreach (first_frames[i])
+        if (first_frames[i].sop_cycle != core_start_cycle || !first_frames[i].received)
+          fail($sformatf("%s with its sop in cycle 0 (core cycle %0d) not delivered", first_frames[i].describe(), core_start_cycle));
       check_counters();
     end
 
