@@ -180,6 +180,18 @@ FF, with its TNS. Cell area counts the SRAMs.
      -
      - 33,852 with SRAMs
      - ``closure.rst``
+   * - route-4
+     - b86716f (output stage)
+     - ``make signoff`` from a clean checkout of 1865d74: every stage, the
+       whole sign-off, the own checks and the views; sign-off again with
+       ``--record`` from 100caf1
+     - -18.5
+     - -32
+     - -34.7 (TNS -479), ``func10``; -40.6 at SS
+     - 0
+     - 0 router, 0 deck
+     - 22,329
+     - ``route_4.rst``
 
 RTL freeze
 ----------

@@ -1,0 +1,192 @@
+Fourth full pass: chains by clock group and the new output stage
+================================================================
+
+Run route-4 is ``make signoff`` on a fresh clone of 1865d74, with ``build/``
+empty: every stage from synthesis to GDS, the whole sign-off run, then the
+own checks and the hand-off views. Its RTL is b86716f, the frozen RTL with
+the output stage of the specification. A second sign-off run on the same
+routed database, from a clone of 100caf1 with ``--record``, judged it again
+with the corrected sign-off configuration and the testbench of bfd7f6b
+(section Second sign-off run). Figures come from those runs' logs and
+reports unless a line says otherwise.
+
+Changes since route-3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason, from route-3
+   * - RTL: the output stage of the specification (b86716f), reviewed before
+       its RTL (review rows O1 to O7)
+     - setup -72 ps at SS into the output clock gates' enables (review L2),
+       after two earlier attempts had made it worse
+   * - Scan chains by clock group (4eaa639)
+     - 32,597 of 41,608 hold buffers drove SI pins (review L5, trial grt-5)
+   * - ``hresetn`` as a synchronous AHB input (aee64b2)
+     - the RTL uses it without a synchronizer (review L4)
+   * - A tie cell for each tied pin (53f00d3)
+     - one TIEHIx1 drove 67 reset synchronizer pins at 0.507 ns of slew
+   * - The outline kept as frozen (145b903)
+     - the die-area goal of the limits
+   * - ``make signoff`` also builds the views (1865d74)
+     - the hand-off set comes from the signed database
+
+The flow, stage by stage
+------------------------
+
+Times are the save times of each stage's database, from the start of
+``make signoff`` at 05:46:14 (8 threads, detailed routing 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Done
+     - Figures
+   * - synthesis to floorplan
+     - 05:49
+     - 19,251.4 um2 of cells after scan replacement (326 um2 more than the
+       frozen RTL), 52.55% of the frozen core of 203.472 x 285.120 um
+   * - scan replacement, global placement, stitching
+     - 05:56
+     - 29,824 scan flops in 16 chains of 1,864, 441 joins between clock
+       groups, 2 lockup latches
+   * - placement
+     - 06:00
+     - 67 TIEHIx1 and 2 TIELOx1, one a tied pin
+   * - clock tree
+     - 06:07
+     - 230 register groups, median 484.5 ps before padding, 924 group delay
+       buffers, mean 504.1 ps before the root delay (none added)
+   * - repair after the tree, hold in func10 and shift
+     - 06:20
+     - 15,098 hold buffers in func25 (8,273 endpoints), 10 in func10, 327 in
+       shift
+   * - global route
+     - 06:30
+     - setup +2.4 ps, hold -6.1 ps (TNS -13), no overflow, 139,171 cells; the
+       same figures as trial grt-6, whose tree stage saved a bit-identical
+       database at 6 threads
+   * - detailed route
+     - 08:10
+     - 0 violations after its iterations, 1 h 33 min; the router's peak
+       47,776 MB, and 48.3 GB used on the machine with 0.9 GB of swap
+   * - fill, extraction, GDS
+     - 08:13
+     -
+   * - sign-off run
+     - about 09:00
+     - below
+
+The hold buffers of the final netlist, traced to their loads as for route-3
+(``runs/closure.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 18
+
+   * - Loads of a hold buffer chain
+     - route-3
+     - route-4
+   * - SI pins only
+     - 26,098
+     - 1,822
+   * - SI pins and logic
+     - 6,499
+     - 880
+   * - D pins only
+     - 2,329
+     - 2,587
+   * - SRAM input pins
+     - 1,428
+     - 1,918
+   * - other logic
+     - 5,254
+     - 9,041
+   * - total
+     - 41,608
+     - 16,248
+
+The scan share fell by a factor of 12. The rest serves functional paths
+between clock groups, whose skew the tree leaves (review L3), so the total
+fell by a factor of 2.6, not ten.
+
+Sign-off
+--------
+
+The first run (``make signoff``, 1865d74) ended SIGNOFF FAIL, 23 passed;
+failed: crossings, clocks, sdc, record; open: slack, electrical. Three of the
+failures were in the configuration, not in the layout:
+
+- crossings: the entry for ``scan_out`` in the functional modes matched
+  nothing, since every chain now ends on a core flop. The entry is gone
+  (294f438).
+- sdc: ``hresetn`` had no port entry giving its 2.0 ns (the limits' AHB
+  entry lists the AHB signals without it). It has one in the project's
+  configuration now (9493c9b).
+- clocks: every item passed, and the pending row for clocks had to go.
+- record: ``runs/signoff.csv`` held route-3's figures.
+
+.. code-block:: text
+
+   OPEN  slack        53 of 63 items passed, 849 s
+         fail output_setup/func25/SS: -0.018492 ns (at least 0), gen_merge[1].u_merge.u_egress.next_valid$_SDFFE_PN0P_/QN to agg1_valid; 6 of 304 endpoints miss, by 0.03221 ns in all
+         fail hold/func25/SS: -0.040059 ns (at least 0), ing7_valid to gen_port[7].u_ingress.port_valid$_DFF_P_/D; 6 of 61025 endpoints miss, by 0.09014 ns in all
+         fail hold/func25/FF: -0.034263 ns (at least 0), ing7_valid to gen_port[7].u_ingress.port_valid$_DFF_P_/D; 108 of 61025 endpoints miss, by 0.4466 ns in all
+         fail hold/shift/SS: -0.028591 ns (at least 0), scan_in[2] to u_registers.gen_port_counters[0].gen_counter[2].low[10]$_SDFF_PN0_/SI; 2 of 60711 endpoints miss, by 0.03688 ns in all
+   OPEN  electrical   16 of 19 items passed, 831 s
+         fail slew/func25/SS: 2 pins over; worst _111253_/A2 0.3388 ns (at most 0.32), _111225_/Y 0.3351 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - route-3
+     - route-4
+   * - setup, func25 SS / TT / FF (ps)
+     - -72.2 / +21.1 / +72.0
+     - -18.5 / +33.6 / +63.8
+   * - setup, func10 SS and shift SS (ps)
+     - +166.0 and +342.5
+     - +220.4 and +450.2
+   * - hold, worst (ps)
+     - -28.2 (func10 FF)
+     - -40.6 (func10 SS)
+   * - hold endpoints missing at FF, func25 / func10 / shift
+     - 306 / 310 / 340
+     - 108 / 116 / 44
+   * - slew over 0.32 ns
+     - 38 pins (tied pins of the reset synchronizers)
+     - 2 pins (one signal net)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 70.0 ps, 5 pins over
+     - 57.9 ps, none over
+   * - mean clock arrival, ref25 in func25 at SS (ps)
+     - 514.5
+     - 472.0
+   * - placed cells, cell area with SRAMs
+     - 161,840, 23,863 um2
+     - 139,171, 22,329 um2
+   * - wire, power, IR drop
+     - 100.8 mW, 1.01%
+     - 961 mm, 100.9 mW, 1.06%
+
+Setup. The output clock gates are gone and every register-to-register path
+meets setup at every corner. Six output endpoints miss by up to 18.5 ps.
+The worst launches at ``next_valid``, whose clock arrives 28 ps after the
+reference pin, and which also feeds the advance and load logic, so its net
+carries four buffers before the valid select. A copy of ``next_valid`` for
+the select alone would take them off the port path.
+
+Hold. The worst miss is an input: ``ing7_valid`` into its port flop, which
+hangs on a leaf (``clkbuf_leaf_894``, 31.5 fF) whose clock comes 95 ps after
+the reference pin at SS. The repair after the tree saw a shorter leaf at
+placement. The misses at FF are fewer than in route-3 in every mode, and
+the worst at SS is larger. Both are the skew of review L3 again, and the
+routed-database repair (``make eco``) stays off the way to ``final``.
+
+Not run or not judged here: ``make eco`` on this database; hold at TT was
+judged by sign-off (the items above) but not repaired.
