@@ -190,3 +190,63 @@ routed-database repair (``make eco``) stays off the way to ``final``.
 
 Not run or not judged here: ``make eco`` on this database; hold at TT was
 judged by sign-off (the items above) but not repaired.
+
+Second sign-off run
+-------------------
+
+``signoff run --record`` on route-4's database, from a clone of 100caf1 (the
+corrected configuration, the ``egress`` testbench run, the pending rows of
+route-4), ended SIGNOFF FAIL with 25 checks passed; failed: gatesim; open:
+slack and electrical. It renewed ``runs/signoff.csv``. Crossings, sdc and
+clocks pass. Gatesim passed 22 of 24 items: the ``egress`` run fails on both
+netlists on its own scenario guard, not on a frame.
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 882 s
+         fail final/test=egress: fails from seed1, ones: BENCH FAIL egress: testbench: 48 and 48 stalls on eop words, 43 and 15 rises of ready with no word offered (at 18794615 ps, core cycle 22034)
+   egress: 312 and 307 frames checked, 0 and 0 in order checks, 47 AHB transfers, 29515 core cycles
+
+The guard asks for at least 20 rises of ``aggM_ready`` while the port offers
+no word, on each merge. On the RTL the run meets it; on the netlists merge 1
+had 15. The count depends on the traffic that the run happens to see, so the
+scenario has to reach it by construction. The mutant check of this run left
+18, 32 and 101; the ``resets`` run of 9e7b6c1 kills 32 (sign-off's bench,
+coverage and mutants on that testbench: 29 of 30 and 19 of 20), not judged on
+the netlists yet.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Route-4
+     - Route-3
+   * - scan shift, chain balance
+     - pass, 16 chains of 1,864
+     - pass, 1,845 and 1,846
+   * - four-state
+     - pass, both straps
+     - pass
+   * - rate switch, zero delay
+     - pass, 427 ps
+     - pass, 427 ps
+   * - rate switch, SS SDF (reported)
+     - 442 and 412 ps at the switch output, 461 and 393 ps at a register
+       clock
+     - 412 and 389 ps
+   * - clock tree figures (``make signoff`` ran the script of 1865d74,
+       which missed ``aggM_ready``'s port registers; the figures are from
+       the script of f577607 on the same database)
+     - fail: mean 484.4 ps, skew 87.2 ps, port registers +29.0 ps at SS
+     - fail: 490.8, 90.8, +23.6 ps
+   * - design figures (``make signoff`` ran the script of 1865d74; the
+       script of 100caf1 lists the utilization miss from signoff/pending)
+     - utilization 52.55% (listed), SLVT 8.70%, aspect 1.4013
+     - 51.99%, 7.28%, 1.4013
+   * - every failing case
+     - refused
+     - refused

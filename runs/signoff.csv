@@ -2,16 +2,16 @@ name,figure,value
 tarsier_tsi,bench_latency_cycles,16
 tarsier_tsi,bench_line_rate_pct,100
 tarsier_tsi,bench_switch_time_error_ps,479
-tarsier_tsi,cell_area_um2,23863.4
+tarsier_tsi,cell_area_um2,22328.6
 tarsier_tsi,core_area_um2,58013.9
 tarsier_tsi,die_area_um2,60143.3
-tarsier_tsi,excepted_endpoints,14274
+tarsier_tsi,excepted_endpoints,14712
 tarsier_tsi,exceptions,44
-tarsier_tsi,hold_slack_ns,-0.028197
-tarsier_tsi,max_delays_ns,18.16
+tarsier_tsi,hold_slack_ns,-0.040632
+tarsier_tsi,max_delays_ns,14.16
 tarsier_tsi,period_ns,0.853333
-tarsier_tsi,power_mw,100.768
-tarsier_tsi,setup_slack_ns,-0.072152
-tarsier_tsi,synth_cells,109667
-tarsier_tsi,timed_endpoints,181907
-tarsier_tsi,wire_length_um,934944
+tarsier_tsi,power_mw,100.939
+tarsier_tsi,setup_slack_ns,-0.018492
+tarsier_tsi,synth_cells,112426
+tarsier_tsi,timed_endpoints,183670
+tarsier_tsi,wire_length_um,961092
