@@ -257,7 +257,7 @@ with the fix that the next pass makes.
    * - L6
      - Route-3's detailed routing peaked at 47.8 GB at 10 threads and fitted only with swap, which a fresh 47 GB machine without swap does not have.
      - medium
-     - fewer hold buffers (L5) shrink the netlist by about 23,000 cells at global route; the route thread count stays pinned at 10, and every long run records its peak.
+     - open. Fewer hold buffers (L5) shrank the netlist by about 23,000 cells at global route, but route-4's router still peaked at 47.8 GB at 10 threads (48.9 GB resident, 0.9 GB of swap), since its memory follows the threads and the routing grid more than the cell count. Next: fewer route threads, judged by the peak and the routing time together. Every long run records its peak.
      - route-4's peak (``runs/route_4.rst``)
 
 Review of the output stage

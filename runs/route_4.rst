@@ -77,8 +77,13 @@ Times are the save times of each stage's database, from the start of
      - 08:13
      -
    * - sign-off run
-     - about 09:00
+     - 08:55
      - below
+   * - own checks and views (two at a time)
+     - 09:53
+     - ``make signoff`` ended at 09:53:35 after 4 h 07 min 20 s, with a
+       resident peak of 48.9 GB; views_check passed 10 of 10 on route-4's
+       views
 
 The hold buffers of the final netlist, traced to their loads as for route-3
 (``runs/closure.rst``):
@@ -234,10 +239,10 @@ Own checks
    * - rate switch, zero delay
      - pass, 427 ps
      - pass, 427 ps
-   * - rate switch, SS SDF (reported)
-     - 442 and 412 ps at the switch output, 461 and 393 ps at a register
-       clock
-     - 412 and 389 ps
+   * - rate switch, SS and FF SDF (reported)
+     - SS: 442 and 412 ps at the switch output, 461 and 393 ps at a register
+       clock; FF: 434 and 420 ps, 441 and 413 ps
+     - SS 412 and 389 ps, FF 420 and 414 ps
    * - clock tree figures (``make signoff`` ran the script of 1865d74,
        which missed ``aggM_ready``'s port registers; the figures are from
        the script of f577607 on the same database)

@@ -37,8 +37,11 @@ among them) light grey.
 
 Figures come from run route-4 (`runs/route_4.rst`): `make signoff` on a clean
 clone of 1865d74 (RTL b86716f), and the sign-off run with `--record` on its
-database from 100caf1, which renewed `runs/signoff.csv`. Commits after
-100caf1 change records, and the testbench where the last section says so.
+database from 100caf1, which renewed `runs/signoff.csv`. Later commits:
+the clock tree figures trace `aggM_ready` through two logic cells (f577607;
+the clock tree rows below come from it on route-4's database), the `resets`
+run kills mutant 32 (9e7b6c1), one procedure serves the listed misses of
+two checks (ca373be), and records.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -55,7 +58,7 @@ database from 100caf1, which renewed `runs/signoff.csv`. Commits after
 | Signal slew | 0.32 ns | 2 pins of one net at 0.339 ns at SS in every mode; route-3's 38 tied pins are gone | signoff electrical |
 | Scan chains | 16, within 10% in length | 16 of 1,864 flops, two lockup latches, shift simulation passes | `scan_shift.sh`, `chain_balance.py` |
 | Control outputs after reset | never unknown | known in both straps | `four_state.sh` |
-| Shortest core clock phase in a switch | 427 ps, zero-delay netlist | 427 ps at the switch output and a register clock, both directions and across core resets in a switch; with SS SDF 442 and 412 ps at the switch output, 461 and 393 ps at a register clock (reported), none under 50 ps | `rate_switch.sh` |
+| Shortest core clock phase in a switch | 427 ps, zero-delay netlist | 427 ps at the switch output and a register clock, both directions and across core resets in a switch; with SS SDF 442 and 412 ps at the switch output, 461 and 393 ps at a register clock, with FF SDF 434 and 420 ps, 441 and 413 ps (reported), none under 50 ps | `rate_switch.sh` |
 | Signal routing | M1 to M7 | M2 to M7, no global overflow, detailed routing to 0 violations; DRC 0 judged markers, LVS clean | signoff routing, drc, lvs |
 | Static IR drop | 3% per rail | 1.06% (6.7 mV); 100.9 mW | signoff ir, power |
 | Latency of a 64-byte frame | at most 20 cycles | 16 | bench `single`, figure latency_cycles |
@@ -170,9 +173,9 @@ Verilator, KLayout with its Python module (`$PYTHON_EXE`), and Python 3.
 The flow uses 8 threads (`THREADS=N`), and detailed routing 10
 (`ROUTE_THREADS`). Trial grt-6 at 6 threads and route-4 at 8 saved the same
 clock tree database bit for bit, and the same global route figures.
-`make signoff` took TOTAL_TIME on a clean clone of 1865d74 (route-4): 44
+`make signoff` took 4 h 07 min on a clean clone of 1865d74 (route-4): 44
 minutes to global route, 1 h 40 min of detailed routing with a peak of
-47.8 GB in the router (48.3 GB used on the machine and 0.9 GB of swap, so
-the machine needs swap beside its 47 GB), 42 minutes of sign-off, and
-OWN_TIME of own checks and views. `make ci` took CI_TIME on a clean clone of
-CI_COMMIT. `build/` is created by the first run and holds every result.
+47.8 GB in the router (a resident peak of 48.9 GB, and 0.9 GB of swap in
+use, so the machine needs swap beside its 47 GB), 42 minutes of sign-off,
+and 58 minutes of own checks and views. `make ci` took 21 minutes on a clean clone of
+463bcf0 (09:48 to 10:11), and 28 minutes on a clean clone of 100caf1 beside the second sign-off run. `build/` is created by the first run and holds every result.
