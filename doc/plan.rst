@@ -281,6 +281,13 @@ clock group, within 30 ps of the mean latency. Each copy sits among the
 selects that it drives, so that the wire is on the ``aggM_ready`` side, which
 the packed pins of the port keep short.
 
+Next valid also feeds every copy and every load enable, so route-4 found its
+net four buffers deep ahead of the port's valid select, 18.5 ps over the
+budget. The valid select therefore reads a copy of next valid whose only
+load it is, kept apart from next valid in the same way as the advance copies
+(its enable is written as logic with its own feedback), and an assertion
+checks that the two are equal.
+
 Latency
 ~~~~~~~
 

@@ -33,6 +33,7 @@ module tsi_merge_egress (
   logic [COPIES-1:0] loading;
   logic [133:0] next_word;
   logic next_valid;
+  logic port_valid;
   logic [133:0] skid_word;
   logic skid_valid;
   logic [133:0] offered_word;
@@ -130,6 +131,18 @@ module tsi_merge_egress (
     end
   end
 
+  // valid copy for the port select
+  // The port's valid select is the only load of this copy, away from the wide fanout of
+  // next_valid. Its enable is written as logic with its own feedback, so synthesis keeps it
+  // apart from next_valid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= loading[16] & (from_entry | from_bypass) | !loading[16] & port_valid;
+    end
+  end
+
   // port select
   always_comb begin
     for (int slice = 0; slice < 16; slice++) begin
@@ -138,7 +151,7 @@ module tsi_merge_egress (
     offered_word[133:128] = advance[16] ? next_word[133:128] : skid_word[133:128];
   end
 
-  assign agg_valid = advance[16] ? next_valid : skid_valid;
+  assign agg_valid = advance[16] ? port_valid : skid_valid;
   assign {agg_sop, agg_eop, agg_empty, agg_data} = offered_word;
 
   // pops and credit return
@@ -173,6 +186,7 @@ module tsi_merge_egress (
 
   select_match: assert property (@(posedge clk) disable iff (reset || !reset_seen) read_select == 16'd1 << read_pointer[3:0]);
   no_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(word_valid && write_pointer - read_pointer == 5'd16));
+  valid_copy: assert property (@(posedge clk) disable iff (reset || !reset_seen) port_valid == next_valid);
   advance_copies: assert property (@(posedge clk) disable iff (reset || !reset_seen) advance == '0 || advance == '1);
   stage_drained: assert property (@(posedge clk) disable iff (reset || !reset_seen) !advance[0] || next_valid || empty);
   skid_stalled: assert property (@(posedge clk) disable iff (reset || !reset_seen) advance[0] || skid_valid);
