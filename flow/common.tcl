@@ -353,3 +353,77 @@ proc join_switch_requests {} {
   }
   return $joined
 }
+
+# the clock gate above a register, through the tree's repeaters, or its tree where no gate is
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} break
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [plain_name $source]
+    }
+    if {![is_repeater $source]} break
+    set net [input_net $source]
+  }
+  return [clock_tree $inst]
+}
+
+# the register or latch that drives a pin, through repeaters
+proc source_register {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[is_register $source]} {
+      return $source
+    }
+    if {![is_repeater $source]} {
+      return ""
+    }
+    set net [input_net $source]
+  }
+}
+
+# Hold margins of the repairs beyond the constraints' 10 ps, as clock uncertainty on the capturing
+# register, which replaces the clock's own. Route-4 missed hold after routing by up to 40 ps on
+# registers that capture input ports, whose reference pin and capture leaf both move with the routed
+# clock wires, and by up to 13 ps on SI pins fed from behind another clock gate. The repairs see
+# placement and global-route parasitics, so these two classes get 50 and 30 ps.
+proc set_hold_margins {} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {test_mode scan_en}} {
+      lappend free $port
+    }
+  }
+  set captures {}
+  foreach path [find_timing_paths -from $free -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend captures [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  }
+  set captures [lsort -unique $captures]
+
+  set joins {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [source_register [$inst findITerm SI]]
+    if {$source eq "" || [$source findITerm CLK] eq "NULL"} continue
+    if {![string match SDFH* [[$source getMaster] getName]] || [clock_gate_of $source] ne [clock_gate_of $inst]} {
+      lappend joins [plain_name $inst]
+    }
+  }
+  set joins [lsort -unique $joins]
+
+  foreach name $joins {
+    set_clock_uncertainty -hold 30.0 [sta::find_pin $name/CLK]
+  }
+  foreach name $captures {
+    set_clock_uncertainty -hold 50.0 [sta::find_pin $name/CLK]
+  }
+  puts "hold margins: [llength $captures] registers capturing input ports, [llength $joins] SI pins across clock gates"
+}

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # the case analysis on test_mode and scan_en hides their loads from repair, so both are free for it
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 estimate_parasitics -placement
@@ -23,8 +23,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# Hold is repaired with margin for the routed parasitics. The shift paths between registers of
-# different clock groups need more buffers than the default share of 20% of the instances.
+# Hold is repaired with margin for the routed parasitics, and more on the two classes that
+# set_hold_margins names. The shift paths between registers of different clock groups need more
+# buffers than the default share of 20% of the instances.
+set_hold_margins
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

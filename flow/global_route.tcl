@@ -19,9 +19,10 @@ estimate_parasitics -global_routing
 # scan_en are free for it, since their case analysis hides their loads. Route-2's sign-off read 56
 # pins over the 0.32 ns slew limit at SS on routed signal nets (up to 0.43 ns, hrdata flops driving
 # their port and the next chain's SI among them), where this repair had met the limit on global
-# route's estimate: the margins leave room for the extracted wires.
+# route's estimate: the margins leave room for the extracted wires. Route-4 still read 0.339 ns at
+# the end of an 81 um net from an AO21x1 in the aligner, so wires longer than 60 um get a buffer.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 25 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 15 -max_wire_length 60
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
@@ -29,8 +30,9 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 # Hold is left to the repair after the tree: with routed parasitics the hold repair made no
-# progress on 4,763 endpoints in ten minutes.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# progress on 4,763 endpoints in ten minutes. Setup has a 20 ps margin, since route-4's
+# aggregation outputs had +2.4 ps here and -18.5 ps after routing.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 join_switch_requests

@@ -22,6 +22,7 @@ proc report_hold {title} {
   report_worst_slack -max >> $report
   report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 }
+set_hold_margins
 report_hold "$mode before repair"
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
