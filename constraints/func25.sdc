@@ -26,8 +26,8 @@ source constraints/crossings.sdc
 # the rate select enters the 25G branch through that branch's two-flop synchronizer, clocked on
 # the reference ahead of the switch and so about 450 ps ahead of the core register that launches it.
 # The synchronizer takes the select as asynchronous, so only the delay is bounded, by one period.
+# Hold is checked as usual, and holds by about 300 ps at FF, since the launch comes that late.
 set_max_delay -ignore_clock_latency -from [get_cells u_registers.u_rate_select.q*] -to [get_cells u_clock_switch.u_sync25.first_stage*] 853.333
-set_false_path -hold -from [get_cells u_registers.u_rate_select.q*] -to [get_cells u_clock_switch.u_sync25.first_stage*]
 
 # the rate status changes only while the core clock is stopped, and the 25G enable passes a two-flop
 # synchronizer after it, so two periods pass before the first core edge that reads it

@@ -1,9 +1,9 @@
 Timing exceptions
 =================
 
-The constraints hold 34 timing exceptions. Those in the shared files
+The constraints hold 32 timing exceptions. Those in the shared files
 (``async.sdc``, ``crossings.sdc``) apply in more than one mode, which makes
-50 exceptions counted by mode. Each bounds or cuts a path into a
+48 exceptions counted by mode. Each bounds or cuts a path into a
 synchronizer, across the register bridge's handshake, from the rate status,
 which changes only while the core clock is stopped, or one that a mode never
 captures. None is a multicycle path. The table gives each
@@ -34,10 +34,9 @@ covers, by file and line, for example (path shortened):
 Every count below is read from that audit, and none was computed by the
 project. The 50 counts add up to 14,274, the recorded total, so an endpoint
 under two exceptions (a bound and its hold cut, or the two bounds on the
-rate status in ``func25``) is counted under each. The audit numbers lines as
-they were in route-3. Since then the ``hresetn`` lines of ``async.sdc`` have
-moved from 12 and 13 to 14 and 15, and every exception line of
-``func25.sdc`` and ``func10.sdc`` has moved up by two.
+rate status in ``func25``) is counted under each. The audit numbers lines
+as they were in route-3, and the table numbers them as the constraints now
+stand.
 
 .. list-table::
    :header-rows: 1
@@ -121,15 +120,12 @@ moved from 12 and 13 to 14 and 15, and every exception line of
      - 3
      -
      - As for line 14. The rate status that it also covers in ``func25`` changes only while the core clock is stopped.
-   * - ``func25.sdc`` 29
+   * - ``func25.sdc`` 30
      - max delay ``u_registers.u_rate_select`` to the 25G branch's first synchronizer stage: 853.333 ps
      - 1
      -
      -
      - The first stage is clocked on ref25 ahead of the switch, about 450 ps before the core register that launches the select, and takes the select as asynchronous, so only the delay is bounded.
-   * - ``func25.sdc`` 30
-     - hold cut on the same path
-     - 1
      -
      -
      - A capture one edge early only moves the switch request by a cycle. Sign-off notes that this cut lies within one clock and is not proved by it.
@@ -163,14 +159,12 @@ moved from 12 and 13 to 14 and 15, and every exception line of
      -
      -
      - Never captured with ``scan_en`` low.
-   * - ``func10.sdc`` 29
+   * - ``func10.sdc`` 30
      - max delay ``u_registers.u_rate_select`` to the 10G branch's first synchronizer stage: 1,600 ps
      -
      - 1
      -
-     - As for ``func25.sdc`` line 29, on ref10.
-   * - ``func10.sdc`` 30
-     - hold cut on the same path
+     - As for ``func25.sdc`` line 30, on ref10.
      -
      - 1
      -
@@ -289,7 +283,9 @@ Not checked
   the AHB budget are not known yet.
 - Sign-off counts 44 exceptions. The files hold 34, or 50 counted by mode,
   and how sign-off arrives at 44 was not established.
-- The hold cuts on the rate select into the first synchronizer stages
-  (``func25.sdc`` and ``func10.sdc`` line 30) lie within one clock, and
-  sign-off leaves them to a proof or assertion of the project, which does
-  not exist yet.
+- The hold cuts on the rate select into the first synchronizer stages,
+  which lay within one clock and had no proof or assertion, were taken out:
+  without them the path holds by 320.9 ps at FF and 567.1 ps at SS in
+  ``func25`` and by 298.4 and 536.6 ps in ``func10`` (OpenSTA on route-4's
+  final database with sign-off's SPEF), since the core register launches
+  about 450 ps after the first stage's edge. The max-delay bounds stay.
