@@ -2121,11 +2121,22 @@ module tarsier_tsi_tb;
     drain(60000);
 
     // ready falling on the first cycle of eop words and toggling while the port offers nothing
+    set_ready(0, READY_EOP, 1, 3);
+    set_ready(1, READY_EOP, 1, 12);
+
+    // both merges idle first, then lone frames far enough apart that the port empties between them, so
+    // that the rises with no word offered and the first words after them do not depend on the traffic
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      for (int m = 0; m < MERGES; m++)
+        void'(send(PORTS_PER_MERGE * m + i % PORTS_PER_MERGE, $urandom_range(128, MIN_LENGTH), 1, any_pattern()));
+      wait_cycles($urandom_range(120, 80));
+    end
+
+    // queued traffic
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 12; i++)
         void'(send(p, (i % 3) ? $urandom_range(80, MIN_LENGTH) : $urandom_range(300, 81), 1, any_pattern(), $urandom_range(40, 0)));
-    set_ready(0, READY_EOP, 1, 3);
-    set_ready(1, READY_EOP, 1, 12);
     wait_cycles(300);
 
     // FRAMES_OUT leaves out a frame whose eop word is held
