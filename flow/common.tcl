@@ -393,7 +393,9 @@ proc source_register {iterm} {
 # register, which replaces the clock's own. Route-4 missed hold after routing by up to 40 ps on
 # registers that capture input ports, whose reference pin and capture leaf both move with the routed
 # clock wires, and by up to 13 ps on SI pins fed from behind another clock gate. The repairs see
-# placement and global-route parasitics, so these two classes get 50 and 30 ps.
+# placement and global-route parasitics, so these two classes get 50 and 30 ps, but only where the
+# pin has 100 ps of setup slack at SS: the repair leaves an endpoint alone when the delay would break
+# setup, and the advance flops behind aggM_ready have about 10 ps (route-5's first attempt).
 proc set_hold_margins {} {
   set block [ord::get_db_block]
   set free {}
@@ -404,7 +406,10 @@ proc set_hold_margins {} {
   }
   set captures {}
   foreach path [find_timing_paths -from $free -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend captures [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] > 100.0} {
+      lappend captures [get_full_name [get_cells -of_objects $pin]]
+    }
   }
   set captures [lsort -unique $captures]
 
@@ -413,8 +418,10 @@ proc set_hold_margins {} {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [source_register [$inst findITerm SI]]
     if {$source eq "" || [$source findITerm CLK] eq "NULL"} continue
-    if {![string match SDFH* [[$source getMaster] getName]] || [clock_gate_of $source] ne [clock_gate_of $inst]} {
-      lappend joins [plain_name $inst]
+    if {[string match SDFH* [[$source getMaster] getName]] && [clock_gate_of $source] eq [clock_gate_of $inst]} continue
+    set name [plain_name $inst]
+    if {[get_property [sta::find_pin $name/SI] slack_max] > 100.0} {
+      lappend joins $name
     }
   }
   set joins [lsort -unique $joins]
@@ -425,5 +432,5 @@ proc set_hold_margins {} {
   foreach name $captures {
     set_clock_uncertainty -hold 50.0 [sta::find_pin $name/CLK]
   }
-  puts "hold margins: [llength $captures] registers capturing input ports, [llength $joins] SI pins across clock gates"
+  puts "hold margins: [llength $captures] registers capturing input ports, [llength $joins] SI pins across clock gates, each with 100 ps of setup slack"
 }
