@@ -404,9 +404,13 @@ proc set_hold_margins {} {
       lappend free $port
     }
   }
-  set captures {}
+  # the paths go stale once a slack is asked for, so their ends are taken first
+  set ends {}
   foreach path [find_timing_paths -from $free -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
+    lappend ends [get_property $path endpoint]
+  }
+  set captures {}
+  foreach pin $ends {
     if {[get_property $pin slack_max] > 100.0} {
       lappend captures [get_full_name [get_cells -of_objects $pin]]
     }
