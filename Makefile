@@ -75,8 +75,10 @@ $(BUILD)/10_cts_repair.odb: $(BUILD)/9_cts.odb flow/cts_repair.tcl flow/mode_hol
 $(BUILD)/11_global_route.odb: $(BUILD)/10_cts_repair.odb flow/global_route.tcl $(STAGE_COMMON)
 	$(call stage,global_route)
 
-# detailed routing is most of the run, so it has its own thread count, pinned so that runs repeat
-ROUTE_THREADS ?= 10
+# Detailed routing is most of the run, so it has its own thread count, pinned so that runs repeat.
+# The router's peak follows its batches of work, not its threads (runs/closure.rst, router memory),
+# so it takes every core.
+ROUTE_THREADS ?= 14
 ROUTE_PASSES ?= 30
 ANTENNA_ROUNDS ?= 2
 $(BUILD)/12_detail_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl flow/common.tcl
@@ -159,13 +161,15 @@ ci: bench ci-flow check-floorplan-bad early
 bench:
 	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# the whole sign-off on the routed database, then the project's own checks and the hand-off views.
+# the whole sign-off on the routed database, beside the project's own checks and the hand-off views.
 # Every check runs whatever the others give, and the target fails if any failed.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/tarsier_tsi.toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	signoff run signoff/tarsier_tsi.toml $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 & sign_off=$$!; \
 	$(MAKE) -k -j2 own-checks own-checks-bad views views-bad || status=1; \
+	wait $$sign_off || status=1; \
+	cat build/signoff.log; \
 	exit $$status
 
 OWN_CHECKS := scan-shift four-state rate-switch clock-tree-figures design-figures
