@@ -206,3 +206,47 @@ and nothing else came close:
      - 0
      - 0
      - 0
+
+Router memory (mem-arena, mem-jemalloc)
+---------------------------------------
+
+Route-4's router grew from 4.2 GB after track assignment to 44.4 GB at the
+end of its first pass and peaked at 47.8 GB at 10 threads. Two trials ran
+the first pass alone (``ROUTE_PASSES=1``, no antenna rounds) on route-4's
+global-route database, with the stage's own script, to find out whether the
+growth was the allocator's or the router's.
+
+With glibc's arenas limited to two (``MALLOC_ARENA_MAX=2``, 10 threads) pin
+access ran at about half the CPU use and had not finished after 15 minutes,
+against 5 min 44 s in route-4, so the trial was stopped. With jemalloc
+preloaded at 6 threads, pin access took 4 min 47 s and the memory fell back
+between the router's batches of work, but the peak within a batch stayed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First pass
+     - route-4 (glibc, 10 threads)
+     - mem-jemalloc (6 threads)
+   * - memory at 10% / 20% / 30%
+     - 16.6 / 27.0 / 34.9 GB
+     - 15.3 / 25.3 / 10.2 GB
+   * - memory at 40% / 50% / 60%
+     - 34.9 / 36.4 / 38.2 GB
+     - 22.7 / 34.4 / 19.5 GB
+   * - memory at 80%
+     - 43.0 GB
+     - 12.8 GB
+   * - resident peak
+     - 46.0 GB by the end of the pass
+     - 41.1 GB by 80%
+   * - time to 80%
+     - 19 min 15 s
+     - 22 min 15 s
+
+The router builds every worker of a batch before it routes them, so its
+peak follows the batch and the routing grid of each worker, not the thread
+count (6 threads gave 15.3 GB at 10% where 10 gave 16.6 GB). Neither the
+allocator nor fewer threads brings the peak under 40 GB, and the flow keeps
+glibc and 10 route threads. The trial was stopped at 80% of the first pass.
