@@ -395,8 +395,10 @@ proc source_register {iterm} {
 # clock wires, and by up to 13 ps on SI pins fed from behind another clock gate. The repairs see
 # placement and global-route parasitics, so these two classes get 50 and 30 ps, but only where the
 # pin has 100 ps of setup slack at SS: the repair leaves an endpoint alone when the delay would break
-# setup, and the advance flops behind aggM_ready have about 10 ps (route-5's first attempt).
-proc set_hold_margins {} {
+# setup, and the advance flops behind aggM_ready have about 10 ps (route-5's first attempt). The
+# registers that capture input ports get theirs in func25 alone: the other modes time the same
+# wires with looser setup, so a margin there would be paid for by func25's setup.
+proc set_hold_margins {{inputs 1}} {
   set block [ord::get_db_block]
   set free {}
   foreach port [all_inputs -no_clocks] {
@@ -406,8 +408,10 @@ proc set_hold_margins {} {
   }
   # the paths go stale once a slack is asked for, so their ends are taken first
   set ends {}
-  foreach path [find_timing_paths -from $free -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend ends [get_property $path endpoint]
+  if {$inputs} {
+    foreach path [find_timing_paths -from $free -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend ends [get_property $path endpoint]
+    }
   }
   set captures {}
   foreach pin $ends {

@@ -22,10 +22,23 @@ proc report_hold {title} {
   report_worst_slack -max >> $report
   report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 }
-set_hold_margins
+set_hold_margins 0
 report_hold "$mode before repair"
 
+# The ready paths into the advance flops have about 10 ps of setup in func25, whose repair alone
+# decides their hold: func10 times the same wires against a longer period, so a buffer that its
+# repair put there would cost func25's setup. They are kept from this repair only.
+set ready_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_egress.advance* [plain_name $inst]] && [is_register $inst]} {
+    lappend ready_nets [get_nets -of_objects [sta::find_pin [plain_name $inst]/D]]
+  }
+}
+set_dont_touch $ready_nets
+puts "advance flops kept from the repair: [llength $ready_nets]"
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+unset_dont_touch $ready_nets
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
