@@ -389,15 +389,17 @@ proc source_register {iterm} {
   }
 }
 
-# Hold margins of the repairs beyond the constraints' 10 ps, as clock uncertainty on the capturing
-# register, which replaces the clock's own. Route-4 missed hold after routing by up to 40 ps on
-# registers that capture input ports, whose reference pin and capture leaf both move with the routed
-# clock wires, and by up to 13 ps on SI pins fed from behind another clock gate. The repairs see
-# placement and global-route parasitics, so these two classes get 50 and 30 ps, but only where the
-# pin has 100 ps of setup slack at SS: the repair leaves an endpoint alone when the delay would break
-# setup, and the advance flops behind aggM_ready have about 10 ps (route-5's first attempt). The
-# registers that capture input ports get theirs in func25 alone: the other modes time the same
-# wires with looser setup, so a margin there would be paid for by func25's setup.
+# Hold margins of the repairs beyond the constraints' 10 ps, as minimum delays on the paths alone:
+# OpenSTA checks a minimum delay like hold, against the capture clock, its uncertainty and the hold
+# time, shifted by the delay. Route-4 missed hold after routing by up to 40 ps on paths from input
+# ports, whose reference pin and capture leaf both move with the routed clock wires, and by up to
+# 13 ps on SI pins fed from behind another clock gate. The repairs see placement and global-route
+# parasitics, so these two classes get 40 and 20 ps more, but only where the pin has 100 ps of setup
+# slack at SS: the repair leaves an endpoint alone when the delay would break setup, and the advance
+# flops behind aggM_ready have about 10 ps. As uncertainty on the capture clock pins, the margins
+# also reached the registers' other paths and put 130 ps of buffers into the time counter's loop
+# (route-5's first attempts). The input paths get theirs in func25 alone: the other modes time the
+# same wires with looser setup, so a margin there would be paid for by func25's setup.
 proc set_hold_margins {{inputs 1}} {
   set block [ord::get_db_block]
   set free {}
@@ -416,10 +418,9 @@ proc set_hold_margins {{inputs 1}} {
   set captures {}
   foreach pin $ends {
     if {[get_property $pin slack_max] > 100.0} {
-      lappend captures [get_full_name [get_cells -of_objects $pin]]
+      lappend captures $pin
     }
   }
-  set captures [lsort -unique $captures]
 
   set joins {}
   foreach inst [$block getInsts] {
@@ -435,10 +436,10 @@ proc set_hold_margins {{inputs 1}} {
   set joins [lsort -unique $joins]
 
   foreach name $joins {
-    set_clock_uncertainty -hold 30.0 [sta::find_pin $name/CLK]
+    set_min_delay 20.0 -to [sta::find_pin $name/SI]
   }
-  foreach name $captures {
-    set_clock_uncertainty -hold 50.0 [sta::find_pin $name/CLK]
+  if {[llength $captures]} {
+    set_min_delay 40.0 -from $free -to $captures
   }
-  puts "hold margins: [llength $captures] registers capturing input ports, [llength $joins] SI pins across clock gates, each with 100 ps of setup slack"
+  puts "hold margins: [llength $captures] input paths' ends, [llength $joins] SI pins across clock gates, each with 100 ps of setup slack"
 }
