@@ -397,9 +397,12 @@ proc source_register {iterm} {
 # parasitics, so these two classes get 40 and 20 ps more, but only where the pin has 100 ps of setup
 # slack at SS: the repair leaves an endpoint alone when the delay would break setup, and the advance
 # flops behind aggM_ready have about 10 ps. As uncertainty on the capture clock pins, the margins
-# also reached the registers' other paths and put 130 ps of buffers into the time counter's loop
-# (route-5's first attempts). The input paths get theirs in func25 alone: the other modes time the
-# same wires with looser setup, so a margin there would be paid for by func25's setup.
+# also reached the registers' other paths. An input path that shares its logic with a register
+# path, as the time load does with the time counter's adder, passes the buffers on to it, so only
+# ends whose worst setup path starts at a port get the margin: on the time counter the repair had
+# put 130 ps of buffers into the loop (route-5's first attempts). The input paths get theirs in
+# func25 alone: the other modes time the same wires with looser setup, so a margin there would be
+# paid for by func25's setup.
 proc set_hold_margins {{inputs 1}} {
   set block [ord::get_db_block]
   set free {}
@@ -415,8 +418,19 @@ proc set_hold_margins {{inputs 1}} {
       lappend ends [get_property $path endpoint]
     }
   }
-  set captures {}
+  set port_names {}
+  foreach port $free {
+    dict set port_names [get_full_name $port] 1
+  }
+  set worst_from_port {}
   foreach pin $ends {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path ne "" && [dict exists $port_names [get_full_name [get_property $path startpoint]]]} {
+      lappend worst_from_port $pin
+    }
+  }
+  set captures {}
+  foreach pin $worst_from_port {
     if {[get_property $pin slack_max] > 100.0} {
       lappend captures $pin
     }
