@@ -257,8 +257,23 @@ with the fix that the next pass makes.
    * - L6
      - Route-3's detailed routing peaked at 47.8 GB at 10 threads and fitted only with swap, which a fresh 47 GB machine without swap does not have.
      - medium
-     - open. Fewer hold buffers (L5) shrank the netlist by about 23,000 cells at global route, but route-4's router still peaked at 47.8 GB at 10 threads (48.9 GB resident, 0.9 GB of swap), since its memory follows the threads and the routing grid more than the cell count. Next: fewer route threads, judged by the peak and the routing time together. Every long run records its peak.
-     - route-4's peak (``runs/route_4.rst``)
+     - open. Fewer hold buffers (L5) shrank the netlist by about 23,000 cells at global route, but route-4's router still peaked at 47.8 GB at 10 threads (48.9 GB resident, 0.9 GB of swap). Trials on route-4's global-route database showed that the peak follows the router's batches of work and not its threads (15.3 GB at 6 threads against 16.6 GB at 10 after a tenth of the first pass), and that jemalloc returns memory between batches but leaves a peak of 41.1 GB (``runs/closure.rst``, router memory). Fewer threads cannot help, so routing now takes 14. The peak needs a smaller routing problem per batch, which the router does not expose. Every long run records its peak.
+     - route-4's peak (``runs/route_4.rst``), trials mem-arena and mem-jemalloc
+   * - L7
+     - Route-4 missed hold after routing by up to 40.6 ps at SS on paths from input ports into their first registers and by up to 13 ps on SI pins fed from behind another clock gate. The repairs after the tree see placement parasitics and used the constraints' 10 ps alone. The input paths' reference pin (the register nearest the mean arrival) and capture leaf both move once the clock wires are routed.
+     - medium
+     - The tree repair in func25 puts minimum delays on those paths alone (``set_min_delay 40`` from the input ports to the 343 ends whose worst setup path starts at a port and that have 100 ps of setup slack, ``set_min_delay 20`` to the 311 SI pins across clock gates), and the func10 and shift repairs keep the SI margin and leave the ready nets into the advance flops alone. Earlier forms were stopped in route-5 (``runs/route_5.rst``, repair after the tree). The repair cannot add delay on the ready paths into the advance flops, whose setup and hold windows leave no room at both corners; that class stays open with route-5's figure.
+     - route-5's sign-off hold slack
+   * - L8
+     - The hold cuts on the rate select into the first stages of the 25G and 10G synchronizers lay within one clock, with a reason but no proof or assertion.
+     - low
+     - Both cuts removed. The paths hold by 320.9 ps at FF and 567.1 ps at SS in ``func25`` (298.4 and 536.6 ps in ``func10``) on route-4's final database with sign-off's SPEF, because the core register launches about 450 ps after the first stage's edge. The max-delay bounds stay.
+     - sign-off hold slack in ``func25`` and ``func10``
+   * - L9
+     - func10's hold repair fixed the rate status (``u_clock_switch.u_sync10.q``, clocked on ref10 ahead of the switch, about 280 ps before the core registers at FF) into the time counter, a path within ref10 in that mode, and put about 300 ps of buffers into the adder logic that the counter's loop shares with it. func25, where that path is a crossing with its hold cut, then missed setup on the loop by 309.9 ps after the tree and by 94.1 ps after global route's repair (route-5). Route-4's func10 repair had added 10 buffers, since the rate status then reached the counter through a deeper fanout tree.
+     - high
+     - open. The hold of that path must be met where it is made, not in the shared adder: either the rate status reaches the counter through a register of the core clock (RTL), or func10's repair is kept off the nets that func25's loop uses, with the path's hold proved safe by the switch sequence, which changes the rate status only while the core clock is stopped. Shift's repair no longer touches D pins (0265551), a separate guard against the same kind of harm.
+     - route-5's global route and sign-off slack
 
 Review of the output stage
 --------------------------

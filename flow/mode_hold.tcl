@@ -25,9 +25,8 @@ proc report_hold {title} {
 set_hold_margins 0
 
 # With scan_en high every scan flop takes SI, so a hold miss at a D pin loses nothing in shift, yet
-# the library checks D against CLK without a condition. Repairing those checks here delays func25's
-# paths: on route-5's tree this repair put 310 ps of buffers into the time counter's loop. The D pins
-# are left to sign-off, which still times them in shift.
+# the library checks D against CLK without a condition, and a buffer for it would delay func25's
+# paths too. The D pins are left to sign-off, which still times them in shift.
 if {$mode eq "shift"} {
   set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 }

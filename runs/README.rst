@@ -192,6 +192,28 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 0 router, 0 deck
      - 22,329
      - ``route_4.rst``
+   * - mem-arena
+     - route-4's global-route database
+     - first routing pass with glibc's arenas limited to two; stopped in pin
+       access after 15 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - mem-jemalloc
+     - route-4's global-route database
+     - first routing pass with jemalloc at 6 threads; stopped at 80%, peak
+       41.1 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
 
 RTL freeze
 ----------
@@ -215,3 +237,6 @@ replacement take 19,251.4 um2, 326 um2 more, which is 52.55% of the frozen
 outline. The outline stays as frozen (the floorplan keeps it for every
 netlist), so the starting utilization is now over the own check's 52 +- 0.5%.
 L3 stands as a reason for a later change.
+Route-4's slack report gave the next change: its valid output missed setup
+by 18.5 ps, because next valid also drives every advance copy and load
+enable, so fbfe6c5 gives the port's valid select a copy of its own.
