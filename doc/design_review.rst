@@ -272,7 +272,7 @@ with the fix that the next pass makes.
    * - L9
      - func10's hold repair fixed the rate status (``u_clock_switch.u_sync10.q``, clocked on ref10 ahead of the switch, about 280 ps before the core registers at FF) into the time counter, a path within ref10 in that mode, and put about 300 ps of buffers into the adder logic that the counter's loop shares with it. func25, where that path is a crossing with its hold cut, then missed setup on the loop by 309.9 ps after the tree and by 94.1 ps after global route's repair (route-5). Route-4's func10 repair had added 10 buffers, since the rate status then reached the counter through a deeper fanout tree.
      - high
-     - open. The hold of that path must be met where it is made, not in the shared adder: either the rate status reaches the counter through a register of the core clock (RTL), or func10's repair is kept off the nets that func25's loop uses, with the path's hold proved safe by the switch sequence, which changes the rate status only while the core clock is stopped. Shift's repair no longer touches D pins (0265551), a separate guard against the same kind of harm.
+     - open. The hold of that path must be met where it is made, not in the shared adder: either the rate status reaches the counter through a register of the core clock (RTL), or func10's repair is kept off the nets that func25's loop uses, with the path's hold proved safe by the switch sequence, which changes the rate status only while the core clock is stopped. A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, which shift's repair had met in route-4, so it is taken out again.
      - route-5's global route and sign-off slack
 
 Review of the output stage

@@ -23,13 +23,6 @@ proc report_hold {title} {
   report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 }
 set_hold_margins 0
-
-# With scan_en high every scan flop takes SI, so a hold miss at a D pin loses nothing in shift, yet
-# the library checks D against CLK without a condition, and a buffer for it would delay func25's
-# paths too. The D pins are left to sign-off, which still times them in shift.
-if {$mode eq "shift"} {
-  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
-}
 report_hold "$mode before repair"
 
 # The ready paths into the advance flops have about 10 ps of setup in func25, whose repair alone
