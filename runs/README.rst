@@ -214,6 +214,19 @@ FF, with its TNS. Cell area counts the SRAMs.
      -
      -
      - ``closure.rst``
+   * - route-5
+     - fbfe6c5 (valid copy)
+     - stages to the clock tree by ``make`` at df812cb; the repair after the
+       tree and global route four times (three stopped); detailed routing
+       and ``make signoff`` at 0265551
+     - -80.5
+     - -1,183
+     - -20.9 (TNS -139), ``func25``; -45.3 ``func10`` and -210.5 ``shift`` at
+       SS
+     - 0
+     - 0 router, 0 deck
+     - 34,173 with SRAMs at global route
+     - ``route_5.rst``
 
 RTL freeze
 ----------

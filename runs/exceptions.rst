@@ -126,9 +126,6 @@ stand.
      -
      -
      - The first stage is clocked on ref25 ahead of the switch, about 450 ps before the core register that launches the select, and takes the select as asynchronous, so only the delay is bounded.
-     -
-     -
-     - A capture one edge early only moves the switch request by a cycle. Sign-off notes that this cut lies within one clock and is not proved by it.
    * - ``func25.sdc`` 34
      - max delay ``u_clock_switch.u_sync10`` to ref25: 1,706.667 ps
      - 359
@@ -165,10 +162,6 @@ stand.
      - 1
      -
      - As for ``func25.sdc`` line 30, on ref10.
-     -
-     - 1
-     -
-     - As for ``func25.sdc`` line 30, and noted by sign-off in the same way.
    * - ``func10.sdc`` 36
      - false path to ``scan_out``
      -
