@@ -203,12 +203,16 @@ From the same ``make signoff``: the scan shift simulation passed (16
 chains of 1,864 and 1,865 flops, 0 wrong bits) and so did chain balance;
 four-state passed in both straps; the rate switch gave 427 ps with zero
 delay, and with SS SDF 443 and 411 ps at the switch output and 464 and
-390 ps at a register clock (route-4: 442/412, 461/393), none under 50 ps;
+390 ps at a register clock (route-4: 442/412, 461/393), and with FF SDF
+435 and 419 ps, 442 and 412 ps (route-4: 434/420, 441/413), none under
+50 ps;
 the design figures met every limit (52.48% starting utilization, SLVT
 9.50%); the clock tree figures failed 6 of their limits (skew 129.2 ps,
 mean 499.4 and 497.6 ps, port registers +73.7 ps at SS); views_check passed
-10 of 10, and the truncated Liberty was refused. The FF SDF run of the rate
-switch had not finished when these records were written.
+10 of 10, and every failing case of the own checks and the views was
+refused. ``make signoff`` ended after 59 min 09 s (sign-off, own checks and
+views together, a resident peak of 15.9 GB) with its only failures the
+sign-off verdict and the clock tree figures.
 
 Not checked
 -----------

@@ -58,7 +58,7 @@ follows in brackets where route-5 moved.
 | Signal slew | 0.32 ns | no pin over the limit in any mode or corner [2 pins at 0.339 ns]; the check failed only on its stale pending row | signoff electrical |
 | Scan chains | 16, within 10% in length | 16 of 1,864 and 1,865 flops, two lockup latches, shift simulation passes with 0 wrong bits | `scan_shift.sh`, `chain_balance.py` |
 | Control outputs after reset | never unknown | known in both straps | `four_state.sh` |
-| Shortest core clock phase in a switch | 427 ps, zero-delay netlist | 427 ps at the switch output and a register clock, both directions and across core resets in a switch, none under 427 ps; the SDF runs of route-5 are in `runs/route_5.rst` | `rate_switch.sh` |
+| Shortest core clock phase in a switch | 427 ps, zero-delay netlist | 427 ps at the switch output and a register clock, both directions and across core resets in a switch, with SS SDF 443 and 411 ps at the switch output, 464 and 390 ps at a register clock, with FF SDF 435 and 419 ps, 442 and 412 ps (reported), none under 50 ps | `rate_switch.sh` |
 | Signal routing | M1 to M7 | M2 to M7, no global overflow, detailed routing to 0 violations in 1 h 09 min; DRC and LVS pass | signoff routing, drc, lvs |
 | Static IR drop | 3% per rail | 0.77% (4.8 mV); 102.0 mW | signoff ir, power |
 | Latency of a 64-byte frame | at most 20 cycles | 16 | bench `single`, figure latency_cycles |
@@ -169,7 +169,8 @@ The flow uses 8 threads (`THREADS=N`), and detailed routing 14
 took 1 h 09 min at 14 threads to 0 violations, with a router peak of
 47.8 GB and up to 5.2 GB of swap in use, so the machine needs swap beside
 its 47 GB (review L6). `make signoff` runs the sign-off command beside the
-own checks and the views. Route-4's whole `make signoff` took 4 h 07 min on
+own checks and the views: on route-5's routed database that part took
+59 minutes. Route-4's whole `make signoff` took 4 h 07 min on
 a clean clone (detailed routing then at 10 threads, 1 h 33 min). `make ci`
 took 25 minutes on a clean clone of 2ea5a65 beside route-5's sign-off, and
 22 minutes on 7d1a269. `build/` is created by the first run and holds every result.
