@@ -327,7 +327,11 @@ proc join_switch_requests {} {
     if {$stage eq "NULL"} {
       utl::error FLW 50 "the switch has no first stage u_clock_switch.$sync.first_stage"
     }
+    # the request gate, past the wire buffers that repair may have put in front of the stage
     set driver [driver_of [[$stage findITerm D] getNet]]
+    while {$driver ne "" && ![string match *dbBTerm* $driver] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set driver [driver_of [input_net [$driver getInst]]]
+    }
     if {$driver eq "" || [string match *dbBTerm* $driver]} {
       utl::error FLW 51 "the first stage of $sync has no request gate"
     }

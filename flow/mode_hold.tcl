@@ -37,8 +37,71 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch $ready_nets
 puts "advance flops kept from the repair: [llength $ready_nets]"
 
+# func10 also times the rate status (the 10G enable, on ref10 ahead of the tree, about 280 ps before
+# the core registers) into the time counter. The path is real: the last 10G edge of a switch to 25G
+# clocks the counter as the status falls. Its repair had put about 300 ps of buffers into the
+# counter's adder, which func25's loop shares (route-5, review L9). The logic behind the status's
+# own buffer tree is kept from this repair, which then delays the status's nets ahead of it, where
+# func25 has its 1,706.7 ps crossing bound to spare.
+proc rate_status_logic_nets {} {
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_clock_switch.u_sync10.q* [plain_name $inst]] && [is_register $inst]} {
+      lappend sources $inst
+    }
+  }
+  if {[llength $sources] != 1} {
+    utl::error FLW 41 "expected one rate status register, found [llength $sources]"
+  }
+  set queue {}
+  foreach iterm [[lindex $sources 0] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0 $iterm]
+    }
+  }
+  set kept {}
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net behind_logic driver
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    if {$behind_logic} {
+      lappend kept [get_nets -of_objects [sta::find_pin "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"]]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set logic [expr {$behind_logic || ![is_repeater $inst]}]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] $logic $out]
+        }
+      }
+    }
+  }
+  return $kept
+}
+set status_nets {}
+if {$mode eq "func10"} {
+  # The switch's own load of the rate status, its 25G request gate, hung at the far end of the
+  # buffer chain that repair had built along the counter, 829 ps from the register against the
+  # 853.3 ps bound to the 25G synchronizer, so that no delay could go on the chain (trial l9-cone). The
+  # gate is joined to the register's own output first, as global route does for the same reason
+  # (review L1).
+  puts "switch request inputs joined: [join_switch_requests]"
+  estimate_parasitics -placement
+  set status_nets [rate_status_logic_nets]
+  set_dont_touch $status_nets
+  puts "rate status logic nets kept from the repair: [llength $status_nets]"
+}
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 unset_dont_touch $ready_nets
+if {[llength $status_nets]} {
+  unset_dont_touch $status_nets
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
