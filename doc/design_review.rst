@@ -232,7 +232,7 @@ with the fix that the next pass makes.
    * - L1
      - A core reset in the middle of a switch to 10G, with SDF delays at SS: the 10G second stage (``rate_10g``) reaches the 25G request gate through nine fanout buffers, 1,114 ps after its ref10 edge against 562 ps for the first stage, so for about 490 ps the request sees both 10G stages low and one 25G pulse starts 61 ps after the last 10G pulse.
      - high
-     - mended in the flow (global route stage): each input of a request gate that reaches a stage of the other branch through buffers alone is joined to that stage's own output, so the gate no longer reads ``rate_10g`` past its fanout tree (8 buffers on the route-2 netlist). The bound on the two paths stays the one-period max delay. In the SS SDF run of route-2, with 16 core resets in a switch, no phase at the switch output or a register clock was under 388 ps.
+     - mended in the flow (global route stage): each input of a request gate that reaches a stage of the other branch through buffers alone is joined to that stage's own output, so the gate no longer reads ``rate_10g`` past its fanout tree (8 buffers on the route-2 netlist). The bound on the two paths stays the one-period max delay. In the SS SDF run of route-2, with 16 core resets in a switch, no phase at the switch output or a register clock was under 388 ps. Route-5's global route joined nothing: the repair's 60 um wire limit had put two buffers in front of the 25G first stage, and the join took the nearer of them for the request gate. The join now walks back past such buffers to the gate (a98f99a), and func10's repair session joins the gate too.
      - rate-switch SDF run at SS (reported, not judged); the zero-delay run cannot show it
    * - L2
      - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
@@ -272,8 +272,13 @@ with the fix that the next pass makes.
    * - L9
      - func10's hold repair fixed the rate status (``u_clock_switch.u_sync10.q``, clocked on ref10 ahead of the switch, about 280 ps before the core registers at FF) into the time counter, a path within ref10 in that mode, and put about 300 ps of buffers into the adder logic that the counter's loop shares with it. func25, where that path is a crossing with its hold cut, then missed setup on the loop by 309.9 ps after the tree and by 94.1 ps after global route's repair (route-5). Route-4's func10 repair had added 10 buffers, since the rate status then reached the counter through a deeper fanout tree.
      - high
-     - open. The hold of that path must be met where it is made, not in the shared adder: either the rate status reaches the counter through a register of the core clock (RTL), or func10's repair is kept off the nets that func25's loop uses, with the path's hold proved safe by the switch sequence, which changes the rate status only while the core clock is stopped. A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, which shift's repair had met in route-4, so it is taken out again.
-     - route-5's global route and sign-off slack
+     - mended in the flow (func10's hold repair, a98f99a). The path is real: a switch to 25G ends on a last 10G edge that clocks the counter as the status falls, so its hold is met, not cut. The repair session keeps the logic behind the status's own buffer tree from the repair, so that the delay goes on the status's nets ahead of it, where func25 has its 1,706.7 ps crossing bound to spare. That alone left -80.8 ps (2 buffers, trial l9-cone): the switch's own 25G request gate hung at the far end of the status's 10-buffer chain, 829 ps from the register against the 853.3 ps bound to the 25G synchronizer, so no delay could go on the chain. The gate is now joined to the register first (as in L1), and 395 buffers met func10's hold at 10 ps (trial l9-join). Global route then read +0.32 ps of setup in func25 (route-5: -94.1 ps) with the gate on the status's first buffers (trial l9-trunk). A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, so it is taken out again (814ba5c); shift's repair then met 10 ps with 526 buffers in trial l9-trunk.
+     - trials l9-cone, l9-trunk, l9-join (``runs/closure.rst``); route-6's sign-off slack
+   * - L10
+     - Route-5's port registers came up to +73.7 ps from the core mean at SS (sign-off's port skew 72.3 ps against 42.7 ps, 70 of 870 registers), at merge 0's output stage in the core's north-east corner. The builder had hung those leaves, through a wire repeater, from a tap 120 um west of them, and the free tree, whose port registers sit at its far leaves, was padded by the mean of all its registers. The late port registers also set the advance flops' hold window against the core mean.
+     - high
+     - mended in the flow (clock tree stage): each free leaf moves to the nearest tap of its parent's level (70 of 1,027 on route-5's placement), and the free tree is padded by its port registers' mean and no longer sets the target. A port skew measured as sign-off words it, at placement parasitics, read 72.5 ps on route-5's tree (sign-off: 72.3 ps), 47.8 ps with the nearest taps (trial tree-taps) and 34.7 ps with both (trial tree-ports). Stronger leaf buffers and taps for the late leaves, and taps of their own fed from the level above, made them later and are not in the flow (trials tree-strong, tree-rehang).
+     - trials tree-taps, tree-ports (``runs/closure.rst``); route-6's sign-off clocks check
 
 Review of the output stage
 --------------------------

@@ -142,6 +142,110 @@ proc is_ungated_core_leaf {net} {
   }
 }
 
+# The builder clusters the free registers into leaves and hangs each leaf from a tap of its last
+# level, but not always the nearest one: on route-5's placement the leaves of merge 0's output stage
+# at the core's north-east corner hung, through a wire repeater, from a tap 120 um west of them. Its
+# port registers then came up to 72.5 ps from the core mean at placement parasitics (sign-off read
+# 72.3 ps against 42.7 ps). Taps of one level arrive within a few ps of each other in the builder's
+# balanced tree, so each free leaf moves to the nearest tap of its parent's level, when that shortens
+# its way from the tap by more than 10 um and the tap drives fewer than 10 loads; a wire repeater left
+# without loads goes. On route-5's placement 70 of 1,027 leaves moved, the port registers came within
+# 47.8 ps and the hold repair after the tree needed 3,737 buffers instead of 10,751 (trial tree-taps).
+proc nearest_taps {} {
+  global block dbu
+  set leaves {}
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [plain_name $inst]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ![is_ungated_core_leaf $out]} continue
+    # up through the builder's wire repeaters to the tap, adding up the way
+    lassign [$inst getLocation] x y
+    set way 0
+    set below $inst
+    set tap ""
+    for {set hop 0} {$hop < 4} {incr hop} {
+      set driver [[input_net $below] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set above [$driver getInst]
+      lassign [$below getLocation] below_x below_y
+      lassign [$above getLocation] above_x above_y
+      set way [expr {$way + abs($above_x - $below_x) + abs($above_y - $below_y)}]
+      if {[regexp {^clkbuf_(\d+)_} [plain_name $above] -> level]} {
+        set tap $above
+        break
+      }
+      if {![string match BUF* [[$above getMaster] getName]]} break
+      set below $above
+    }
+    if {$tap eq ""} continue
+    lappend leaves [list $inst $level [expr {double($way) / $dbu}]]
+    dict set taps $level [plain_name $tap] $tap
+  }
+  set load {}
+  dict for {level names} $taps {
+    dict for {name tap} $names {
+      set count 0
+      foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+        }
+      }
+      dict set load $name $count
+    }
+  }
+  set moved 0
+  set saved 0.0
+  set emptied {}
+  foreach leaf $leaves {
+    lassign $leaf inst level current
+    lassign [$inst getLocation] x y
+    set ranked {}
+    dict for {name tap} [dict get $taps $level] {
+      lassign [$tap getLocation] tap_x tap_y
+      lappend ranked [list [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}] $name $tap]
+    }
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry distance name tap
+      if {$distance > $current - 10.0} break
+      if {[dict get $load $name] >= 10} continue
+      set pin [$inst findITerm A]
+      set old_driver [[[$pin getNet] getFirstOutput] getInst]
+      $pin disconnect
+      $pin connect [[$tap findITerm Y] getNet]
+      dict incr load $name
+      if {[dict exists $load [plain_name $old_driver]]} {
+        dict incr load [plain_name $old_driver] -1
+      } else {
+        lappend emptied $old_driver
+      }
+      incr moved
+      set saved [expr {$saved + $current - $distance}]
+      break
+    }
+  }
+  set removed 0
+  foreach repeater [lsort -unique $emptied] {
+    set out [[$repeater findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    foreach iterm [$repeater getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  puts [format "%d of %d free leaves moved to a nearer tap, %.0f um of clock wire saved, %d wire repeaters removed" \
+    $moved [llength $leaves] $saved $removed]
+}
+nearest_taps
+
 # each SRAM joins the ungated leaf whose buffer is nearest its clock pin
 set leaves {}
 foreach inst [$block getInsts] {
@@ -256,11 +360,100 @@ proc group_means {groups} {
   return $means
 }
 
+# The port registers: those whose D an input port reaches, or whose output reaches an output port,
+# through logic alone (clock, reset, strap and test ports aside). Sign-off holds them within 5% of
+# the period of the core registers' mean, and the port budgets count from that mean.
+proc port_register_walk {net forward depth} {
+  global port_registers
+  if {$depth > 8} return
+  if {$forward} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set port_registers [plain_name $inst] 1
+        }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          port_register_walk [$out getNet] 1 [expr {$depth + 1}]
+        }
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      dict set port_registers [plain_name $inst] 1
+      return
+    }
+    if {[[$inst getMaster] isBlock]} return
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        port_register_walk [$iterm getNet] 0 [expr {$depth + 1}]
+      }
+    }
+  }
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {clk|scan|test_mode|rst|strap} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  port_register_walk [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0
+}
+puts "[dict size $port_registers] port registers"
+
+# The free tree's port registers sit at the core's edges, at its far leaves, about 12 ps after the
+# free tree's own mean on route-5's placement; padded by its whole mean, they closed the ready window
+# of the advance flops and failed sign-off's port skew. The free tree is padded by its port registers'
+# mean instead, and takes no part in setting the target: with the nearest taps the port registers
+# came within 34.7 ps of the core mean at placement parasitics (trial tree-ports).
+proc free_entry {means} {
+  set found ""
+  dict for {entry mean} $means {
+    if {![string match ICG* [[[$entry getInst] getMaster] getName]]} {
+      lappend found $entry
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 43 "expected one free tree group, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+proc padding_means {} {
+  global block port_registers
+  set groups [group_latencies]
+  set means [group_means $groups]
+  set free [free_entry $means]
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $port_registers [plain_name $inst]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[group_entry $inst] ne $free} continue
+    set pin [sta_pin [$inst findITerm CLK]]
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 44 "the free tree has no port registers"
+  }
+  lassign [dict get $means $free] all_slow all_fast
+  puts [format "free tree: %.1f / %.1f ps (slow / fast) over all its registers, %.1f / %.1f ps over its %d port registers" \
+    $all_slow $all_fast [expr {$slow / $count}] [expr {$fast / $count}] $count]
+  dict set means $free [list [expr {$slow / $count}] [expr {$fast / $count}]]
+  return [list $means $free]
+}
+
 # A group far later than the median, such as a gate placed away from its registers, is left late
 # and named, rather than delaying every other group to it. The free tree is mostly buffer delay and
 # a gated branch mostly wire and clock gate, so the two scale differently between the corners. Each
 # group is padded halfway between what either corner asks, which leaves about half the skew at each.
-set means [group_means [group_latencies]]
+lassign [padding_means] means free
 set sorted [lsort -real [lmap value [dict values $means] {lindex $value 0}]]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
 set late {}
@@ -268,6 +461,7 @@ set slow_target 0.0
 set fast_target 0.0
 dict for {entry mean} $means {
   lassign $mean slow fast
+  if {$entry eq $free} continue
   if {$slow > $median + 60.0} {
     puts [format "late group behind %s: %.1f ps" [plain_name [$entry getInst]] $slow]
     lappend late $entry
@@ -303,7 +497,7 @@ proc pad_groups {means late slow_target fast_target slow_step fast_step} {
 # what the first left short
 set added [pad_groups $means $late $slow_target $fast_target 14.0 10.0]
 estimate_parasitics -placement
-set means [group_means [group_latencies]]
+lassign [padding_means] means free
 incr added [pad_groups $means $late $slow_target $fast_target 11.0 9.5]
 puts "$added group delay buffers"
 estimate_parasitics -placement
