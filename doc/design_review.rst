@@ -257,13 +257,13 @@ with the fix that the next pass makes.
    * - L6
      - Route-3's detailed routing peaked at 47.8 GB at 10 threads and fitted only with swap, which a fresh 47 GB machine without swap does not have.
      - medium
-     - open. Fewer hold buffers (L5) shrank the netlist by about 23,000 cells at global route, but route-4's router still peaked at 47.8 GB at 10 threads (48.9 GB resident, 0.9 GB of swap). Trials on route-4's global-route database showed that the peak follows the router's batches of work and not its threads (15.3 GB at 6 threads against 16.6 GB at 10 after a tenth of the first pass), and that jemalloc returns memory between batches but leaves a peak of 41.1 GB (``runs/closure.rst``, router memory). Fewer threads cannot help, so routing now takes 14. The peak needs a smaller routing problem per batch, which the router does not expose. Every long run records its peak.
-     - route-4's peak (``runs/route_4.rst``), trials mem-arena and mem-jemalloc
+     - open. Fewer hold buffers (L5) shrank the netlist by about 23,000 cells at global route, but route-4's router still peaked at 47.8 GB at 10 threads (48.9 GB resident, 0.9 GB of swap). Trials on route-4's global-route database showed that the peak follows the router's batches of work and not its threads (15.3 GB at 6 threads against 16.6 GB at 10 after a tenth of the first pass), and that jemalloc returns memory between batches but leaves a peak of 41.1 GB (``runs/closure.rst``, router memory). Fewer threads cannot help, so routing now takes 14. The peak needs a smaller routing problem per batch, which the router does not expose. Every long run records its peak. Route-6, with 2,159 fewer cells and 192 hold buffers after the tree instead of 10,751, peaked at 47,817 MB at 14 threads again (48.9 GB resident, up to 4.1 GB of swap).
+     - route-4's and route-6's peaks (``runs/route_4.rst``, ``runs/route_6.rst``), trials mem-arena and mem-jemalloc
    * - L7
      - Route-4 missed hold after routing by up to 40.6 ps at SS on paths from input ports into their first registers and by up to 13 ps on SI pins fed from behind another clock gate. The repairs after the tree see placement parasitics and used the constraints' 10 ps alone. The input paths' reference pin (the register nearest the mean arrival) and capture leaf both move once the clock wires are routed.
      - medium
-     - The tree repair in func25 puts minimum delays on those paths alone (``set_min_delay 40`` from the input ports to the 343 ends whose worst setup path starts at a port and that have 100 ps of setup slack, ``set_min_delay 20`` to the 311 SI pins across clock gates), and the func10 and shift repairs keep the SI margin and leave the ready nets into the advance flops alone. Earlier forms were stopped in route-5 (``runs/route_5.rst``, repair after the tree). The repair cannot add delay on the ready paths into the advance flops, whose setup and hold windows leave no room at both corners; that class stays open with route-5's figure.
-     - route-5's sign-off hold slack
+     - The tree repair in func25 puts minimum delays on those paths alone (``set_min_delay 40`` from the input ports to the 343 ends whose worst setup path starts at a port and that have 100 ps of setup slack, ``set_min_delay 20`` to the 311 SI pins across clock gates), and the func10 and shift repairs keep the SI margin and leave the ready nets into the advance flops alone. Earlier forms were stopped in route-5 (``runs/route_5.rst``, repair after the tree). The repair cannot add delay on the ready paths into the advance flops, whose setup and hold windows leave no room at both corners. With the port registers near the mean (L10) route-6's global route read +2.0 ps of hold on the worst of them, and sign-off -16.8 ps at FF on 29, since they take no margin; that class stays open with route-6's figure.
+     - route-5's and route-6's sign-off hold slack
    * - L8
      - The hold cuts on the rate select into the first stages of the 25G and 10G synchronizers lay within one clock, with a reason but no proof or assertion.
      - low
@@ -272,12 +272,12 @@ with the fix that the next pass makes.
    * - L9
      - func10's hold repair fixed the rate status (``u_clock_switch.u_sync10.q``, clocked on ref10 ahead of the switch, about 280 ps before the core registers at FF) into the time counter, a path within ref10 in that mode, and put about 300 ps of buffers into the adder logic that the counter's loop shares with it. func25, where that path is a crossing with its hold cut, then missed setup on the loop by 309.9 ps after the tree and by 94.1 ps after global route's repair (route-5). Route-4's func10 repair had added 10 buffers, since the rate status then reached the counter through a deeper fanout tree.
      - high
-     - mended in the flow (func10's hold repair, a98f99a). The path is real: a switch to 25G ends on a last 10G edge that clocks the counter as the status falls, so its hold is met, not cut. The repair session keeps the logic behind the status's own buffer tree from the repair, so that the delay goes on the status's nets ahead of it, where func25 has its 1,706.7 ps crossing bound to spare. That alone left -80.8 ps (2 buffers, trial l9-cone): the switch's own 25G request gate hung at the far end of the status's 10-buffer chain, 829 ps from the register against the 853.3 ps bound to the 25G synchronizer, so no delay could go on the chain. The gate is now joined to the register first (as in L1), and 395 buffers met func10's hold at 10 ps (trial l9-join). Global route then read +0.32 ps of setup in func25 (route-5: -94.1 ps) with the gate on the status's first buffers (trial l9-trunk). A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, so it is taken out again (814ba5c); shift's repair then met 10 ps with 526 buffers in trial l9-trunk.
+     - mended in the flow (func10's hold repair, a98f99a). The path is real: a switch to 25G ends on a last 10G edge that clocks the counter as the status falls, so its hold is met, not cut. The repair session keeps the logic behind the status's own buffer tree from the repair, so that the delay goes on the status's nets ahead of it, where func25 has its 1,706.7 ps crossing bound to spare. That alone left -80.8 ps (2 buffers, trial l9-cone): the switch's own 25G request gate hung at the far end of the status's 10-buffer chain, 829 ps from the register against the 853.3 ps bound to the 25G synchronizer, so no delay could go on the chain. The gate is now joined to the register first (as in L1), and 395 buffers met func10's hold at 10 ps (trial l9-join). Global route then read +0.32 ps of setup in func25 (route-5: -94.1 ps) with the gate on the status's first buffers (trial l9-trunk). A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, so it is taken out again (814ba5c); shift's repair then met 10 ps with 526 buffers in trial l9-trunk. Route-6's sign-off passes setup on the counter and hold on the rate status in ``func10``.
      - trials l9-cone, l9-trunk, l9-join (``runs/closure.rst``); route-6's sign-off slack
    * - L10
      - Route-5's port registers came up to +73.7 ps from the core mean at SS (sign-off's port skew 72.3 ps against 42.7 ps, 70 of 870 registers), at merge 0's output stage in the core's north-east corner. The builder had hung those leaves, through a wire repeater, from a tap 120 um west of them, and the free tree, whose port registers sit at its far leaves, was padded by the mean of all its registers. The late port registers also set the advance flops' hold window against the core mean.
      - high
-     - mended in the flow (clock tree stage): each free leaf moves to the nearest tap of its parent's level (70 of 1,027 on route-5's placement), and the free tree is padded by its port registers' mean and no longer sets the target. A port skew measured as sign-off words it, at placement parasitics, read 72.5 ps on route-5's tree (sign-off: 72.3 ps), 47.8 ps with the nearest taps (trial tree-taps) and 34.7 ps with both (trial tree-ports). Stronger leaf buffers and taps for the late leaves, and taps of their own fed from the level above, made them later and are not in the flow (trials tree-strong, tree-rehang).
+     - mended in the flow (clock tree stage): each free leaf moves to the nearest tap of its parent's level (70 of 1,027 on route-5's placement), and the free tree is padded by its port registers' mean and no longer sets the target. A port skew measured as sign-off words it, at placement parasitics, read 72.5 ps on route-5's tree (sign-off: 72.3 ps), 47.8 ps with the nearest taps (trial tree-taps) and 34.7 ps with both (trial tree-ports). Stronger leaf buffers and taps for the late leaves, and taps of their own fed from the level above, made them later and are not in the flow (trials tree-strong, tree-rehang). Route-6's sign-off read 36.0 ps of port skew, and its own figures +35.3 ps for the port registers.
      - trials tree-taps, tree-ports (``runs/closure.rst``); route-6's sign-off clocks check
 
 Review of the output stage

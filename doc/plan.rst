@@ -460,9 +460,16 @@ registers behind each clock gate each get BUFx2 delay cells at their entry,
 up to the latest group. The free tree is mostly buffer delay and a gated
 branch mostly wire and clock gate, so the two scale differently between the
 slow and fast corners, and each group is padded halfway between what the two
-corners ask. The SRAM clock pins are left off the tree while it is built and
-then join the nearest free leaf, so that each SRAM is clocked with the
-registers of its channel.
+corners ask. The free tree's port registers sit at its far leaves along the
+core's edges, and the port budgets and sign-off's port skew band (5% of the
+period) count from the core registers' mean. The free tree is therefore
+padded by the mean of its port registers rather than of all its registers,
+and it takes no part in setting the target. Before the padding, each free
+leaf is moved to the nearest tap of its parent's level where that shortens
+its wire by more than 10 um, because the builder does not always hang a
+leaf from its nearest tap (review L10). The SRAM clock pins are left off the
+tree while it is built and then join the nearest free leaf, so that each
+SRAM is clocked with the registers of its channel.
 
 The core registers' mean latency is given to chip integration per mode by
 ``scripts/clock_tree_figures.tcl`` (``build/figures/clock_tree.csv``).

@@ -227,6 +227,44 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 0 router, 0 deck
      - 34,173 with SRAMs at global route
      - ``route_5.rst``
+   * - l9-cone, l9-trunk, l9-join
+     - route-5's tree database
+     - func10's hold repair off the time counter's logic, with the 25G
+       request gate moved to the rate status's first buffers (l9-trunk) or
+       joined to its register (l9-join); shift's repair without the D-pin
+       guard; global route (l9-cone, l9-trunk)
+     - +0.32 (l9-trunk, global route)
+     -
+     - -17.5 at the advance flops (TNS -85)
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - tree-taps, tree-strong, tree-clusters, tree-rehang, tree-ports
+     - route-5's placement
+     - the clock tree stage with free leaves on their nearest taps, and
+       variants for the late leaves; tree-ports pads the free tree by its port
+       registers; tree-taps and tree-ports through the repair after the tree,
+       tree-ports through global route
+     - -6.0 (tree-ports, global route, 3 advance flops)
+     - -7.6
+     - -0.8 (tree-ports, global route; 192 hold buffers after the tree in
+       func25)
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - route-6
+     - fbfe6c5 (valid copy)
+     - ``make signoff`` on a clean clone of 50902ea, every stage to GDS, the
+       views, the sign-off and the own checks; the release run of 1.0
+     - -1.5
+     - -1.5
+     - -16.8 (TNS -113), ``func25``; -17.2 ``func10``; -6.3 ``shift``
+     - 0
+     - 0 router, 0 deck
+     - 33,722 with SRAMs (sign-off: 22,486 of cells and 11,236 of SRAMs)
+     - ``route_6.rst``
 
 RTL freeze
 ----------

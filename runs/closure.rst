@@ -250,3 +250,76 @@ peak follows the batch and the routing grid of each worker, not the thread
 count (6 threads gave 15.3 GB at 10% where 10 gave 16.6 GB). Neither the
 allocator nor fewer threads brings the peak under 40 GB, and the flow keeps
 glibc and 10 route threads. The trial was stopped at 80% of the first pass.
+
+Rate status and port registers on route-5's placement (l9-*, tree-*)
+--------------------------------------------------------------------
+
+These trials ran the stage scripts on copies of route-5's databases, at 4 to
+8 threads, on main's flow as it stood at each step. Port skew is measured as
+sign-off words it (the port registers' mid latency at SS against the mean of
+all ref25 registers, placement parasitics) by a probe script that was not
+committed; on route-5's tree it read 72.5 ps and 69 registers over 42.7 ps,
+where route-5's sign-off read 72.3 ps and 70.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Trial
+     - Change, from which database
+     - Result
+   * - l9-cone
+     - func10's hold repair with the time counter's logic behind the rate
+       status's buffer tree kept from it (dont_touch on 2,145 nets), from
+       route-5's tree; then shift's repair (guard of 0265551 taken out) and
+       global route
+     - func10: 2 buffers, then RSZ-0064 at -80.8 ps: the path to the 25G
+       request gate ran through the status's whole 10-buffer chain, 829 ps
+       against its 853.3 ps bound, so no delay could go on the chain. Global
+       route: setup +0.22 ps (route-5: -94.1 ps), hold -17.4 ps at the
+       advance flops
+   * - l9-trunk
+     - as l9-cone, with the request gate moved to the status's first buffers
+       before the repair
+     - func10: 398 buffers, hold met at 10 ps; shift: 526 buffers, met at
+       10 ps; global route: setup +0.32 ps, hold -17.5 ps on 9 advance flops
+       (TNS -85 ps), no overflow
+   * - l9-join
+     - as l9-cone, with the request gate joined to the status register by
+       the join of review L1, which now walks past wire buffers (a98f99a)
+     - func10: 395 buffers, hold met at 10 ps (repair session only)
+   * - tree-taps
+     - clock tree stage from route-5's placement, each free leaf moved to the
+       nearest tap of its level
+     - 70 of 1,027 leaves moved, 2,554 um of tap wire saved; port skew
+       47.8 ps, 47 registers over; the repair after the tree in func25 then
+       inserted 3,737 hold buffers (route-5's tree: 10,751) and ended at
+       setup +5.2 ps, hold -35.5 ps against the margins
+   * - tree-strong
+     - tree-taps, with BUFx16f on the 35 free leaves more than 35 ps after
+       the median and on their BUFx12f taps
+     - the east edge's latest leaf went from 610 to 624 ps (late, SS): the
+       larger inputs load the long tap wires; not kept
+   * - tree-clusters
+     - tree-strong with the builder's sink clusters at 12 registers and 30 um
+     - 695 free leaves; latest leaf 636 ps; not kept
+   * - tree-rehang
+     - tree-taps, with the late leaves of each tap moved to a tap of their
+       own among them, fed from the level above
+     - latest leaf 639 ps: the new taps' input wires from the level above are
+       as long as the old ones; not kept
+   * - tree-ports
+     - tree-taps, with the free tree padded by its 872 port registers' mean
+       (12.6 ps after the free tree's own mean before padding) and left out
+       of the padding target
+     - port skew 34.7 ps, none over; core mean 515.5 ps against 520.3 ps;
+       the repair after the tree inserted 192 hold buffers in func25 and
+       ended at -24.9 ps on SI pins against the margins (the advance flops
+       +0.3 ps), setup +0.03 ps;
+       473 in func10 and 489 in shift; global route: setup -6.0 ps on 3
+       advance flops (TNS -7.6 ps), hold -0.8 ps on one SI pin, no
+       overflow, 139,659 cells (route-5: 141,818)
+
+The cause of the late port registers is the builder's leaf assignment and
+the free tree's padding, not the leaf buffers' strength. Route-6 runs with
+l9-join, tree-taps and tree-ports.

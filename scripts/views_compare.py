@@ -117,20 +117,22 @@ def main():
                 clock_pin = CLOCK_PINS[clock]
                 setup_slack = port_slack(facts, port, "max", direction)
                 hold_slack = port_slack(facts, port, "min", direction)
+                # sign-off keeps the worst path of each endpoint, which for some registers
+                # starts elsewhere than at the port, so a port can lack a slack
                 if direction == "input":
                     setup = model[("setup_rising", clock_pin)]
                     hold = model[("hold_rising", clock_pin)]
                     model_late = max(setup["rise_constraint"][1][0], setup["fall_constraint"][1][0])
                     model_early = max(hold["rise_constraint"][1][0], hold["fall_constraint"][1][0])
-                    signoff_late = period - setup_margin - reference - budget - setup_slack
-                    signoff_early = reference - hold_margin - hold_slack
+                    signoff_late = None if setup_slack is None else period - setup_margin - reference - budget - setup_slack
+                    signoff_early = None if hold_slack is None else reference - hold_margin - hold_slack
                     names = ("setup", "hold")
                 else:
                     edge = model[("rising_edge", clock_pin)]
                     model_late = max(at_load(edge["cell_rise"]), at_load(edge["cell_fall"]))
                     model_early = min(at_load(edge["cell_rise"]), at_load(edge["cell_fall"]))
-                    signoff_late = period + reference - budget - setup_margin - setup_slack
-                    signoff_early = reference + hold_margin + hold_slack
+                    signoff_late = None if setup_slack is None else period + reference - budget - setup_margin - setup_slack
+                    signoff_early = None if hold_slack is None else reference + hold_margin + hold_slack
                     names = ("clock to output, late", "clock to output, early")
                 for name, model_value, signoff_value, slack in (
                     (names[0], model_late, signoff_late, setup_slack),
@@ -150,6 +152,11 @@ def main():
         print(f"     - ``{port}``")
         print(f"     - {name}")
         print(f"     - {model_value:.1f}")
+        if signoff_value is None:
+            print("     - none")
+            print("     - none")
+            print("     - none")
+            continue
         print(f"     - {signoff_value:.1f}")
         print(f"     - {model_value - signoff_value:+.1f}")
         print(f"     - {slack:+.1f}")
