@@ -139,9 +139,12 @@ extracted wires, past the 10 ps that the repair keeps. In ``func25`` and
 (9 from ``agg0_ready``): they took no hold margin after the tree, because
 their setup slack is under the 100 ps that the margin asks, and their hold at
 FF moved by about -18 ps from global route to the extracted wires (+2.0 ps at
-global route on the worst of them). The five slew pins are one leaf of a
-frame buffer's return registers. Route-4's and route-5's tree had other
-leaves over or near the limit, and the repair does not look at clock pins.
+global route on the worst of them). The five slew pins are one leaf of the
+gated tree of a frame buffer's return registers: a BUFx12f whose 5
+registers spread over 43 by 38 um (``gen_port[1].u_buffer.u_return``). The
+builder clusters gated registers by its own diameter, which the nearest-tap
+move does not touch, and route-4's and route-5's trees had other leaves over
+or near the limit.
 
 Own checks
 ----------
