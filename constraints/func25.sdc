@@ -33,9 +33,6 @@ set_max_delay -ignore_clock_latency -from [get_cells u_registers.u_rate_select.q
 # synchronizer after it, so two periods pass before the first core edge that reads it
 set_max_delay -ignore_clock_latency -from [get_cells u_clock_switch.u_sync10.q*] -to [get_clocks ref25] 1706.667
 
-# within the switch the same register feeds the 25G request, which keeps the one-period bound
-set_max_delay -ignore_clock_latency -from [get_cells u_clock_switch.u_sync10.q*] -to [get_cells u_clock_switch.u_sync25.*] 853.333
-
 # with scan_en low every scan flop takes D, so scan_in is never captured and scan_out carries nothing.
 # The delays give the timer the launch and capture that the cut removes.
 set_input_delay -clock $core_clock 0.0 [get_ports {scan_in[*]}]

@@ -43,7 +43,6 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
-join_switch_requests
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 

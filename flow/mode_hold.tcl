@@ -86,12 +86,6 @@ proc rate_status_logic_nets {} {
 }
 set status_nets {}
 if {$mode eq "func10"} {
-  # The switch's own load of the rate status, its 25G request gate, hung at the far end of the
-  # buffer chain that repair had built along the counter, 829 ps from the register against the
-  # 853.3 ps bound to the 25G synchronizer, so that no delay could go on the chain (trial l9-cone). The
-  # gate is joined to the register's own output first, as global route does for the same reason
-  # (review L1).
-  puts "switch request inputs joined: [join_switch_requests]"
   estimate_parasitics -placement
   set status_nets [rate_status_logic_nets]
   set_dont_touch $status_nets

@@ -19,6 +19,8 @@ module tsi_clock_switch (
   logic first10;
   logic enable25;
   logic enable10;
+  logic idle25;
+  logic idle10;
   logic gated25;
   logic gated10;
 
@@ -43,9 +45,21 @@ module tsi_clock_switch (
   assign select25 = reset25_n ? rate_select : rate_strap;
   assign select10 = reset10_n ? rate_select : rate_strap;
 
-  // break before make, waiting for both stages of the other branch
-  assign request25 = ~select25 & ~first10 & ~enable10;
-  assign request10 = select10 & ~first25 & ~enable25;
+  // both synchronizer stages low, registered in the branch's own domain.
+  // Each request gate sees the other branch through this one flop, because the
+  // two stages can change in opposite directions on one edge when the select
+  // turns back, and their two paths to a gate could then open it for a moment.
+  always_ff @(posedge ref25_clk) begin
+    idle25 <= ~first25 & ~enable25;
+  end
+
+  always_ff @(posedge ref10_clk) begin
+    idle10 <= ~first10 & ~enable10;
+  end
+
+  // break before make
+  assign request25 = ~select25 & idle10;
+  assign request10 = select10 & idle25;
 
   tsi_sync u_sync25 (
     .clk         (ref25_clk),

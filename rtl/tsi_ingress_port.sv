@@ -119,6 +119,8 @@ module tsi_ingress_port
   logic buffer_dropped;
   logic commit_now;
   logic buffer_drop_end;
+  logic buffer_drop_now;
+  logic entry_released;
 
   logic [6:1] sop_delay;
   logic [30:0] offset_local;
@@ -165,7 +167,7 @@ module tsi_ingress_port
   assign length_drop = (frame_end & too_short) | too_long;
   assign good_end = frame_end & ~too_short;
   assign replaced = start & frame_open;
-  assign inherit = replaced & frame_held;
+  assign inherit = replaced & frame_held & ~entry_released & ~buffer_drop_now;
   assign line_complete = (word_number[1:0] == 2'd0) | port_eop;
 
   always_ff @(posedge clk) begin
@@ -189,9 +191,11 @@ module tsi_ingress_port
     end
   end
 
-  // descriptor entry, taken at the sop word and handed on when a sop replaces the frame
+  // descriptor entry, taken at the sop word and handed on when a sop replaces the frame.
+  // A frame dropped for the buffer gives its entry back at the line that finds no
+  // free line, so a sop that cuts it later takes a new entry.
   assign queue_reserve = start & ~port_eop & ~inherit & ~queue_full;
-  assign queue_cancel = (inherit & port_eop) | (proceed & frame_held & length_drop) | buffer_drop_end;
+  assign queue_cancel = (inherit & port_eop) | (proceed & frame_held & length_drop & ~entry_released) | buffer_drop_now;
 
   // fcs check over the whole frame
   // the crc is linear, so the data's share and the preset's share of a word are
@@ -324,6 +328,7 @@ module tsi_ingress_port
   assign line_abort = pending_abort | (pending_write & ~buffer_dropped & buffer_full);
   assign commit_now = line_write & pending_last;
   assign buffer_drop_end = pending_last & (buffer_dropped | buffer_full);
+  assign buffer_drop_now = pending_write & ~buffer_dropped & buffer_full;
 
   // a frame cut by a sop counts for the reason it was already dropped for, else for its length
   assign replaced_queue = pending_replaced & ~pending_replaced_held;
@@ -337,6 +342,14 @@ module tsi_ingress_port
       buffer_dropped <= 1'b0;
     end else if (pending_write & buffer_full) begin
       buffer_dropped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset | start) begin
+      entry_released <= 1'b0;
+    end else if (buffer_drop_now) begin
+      entry_released <= 1'b1;
     end
   end
 

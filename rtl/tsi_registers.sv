@@ -300,7 +300,9 @@ module tsi_registers
   assign arm_fraction = load_fraction;
   assign arm_nanoseconds = data[29:0];
 
-  // status flags, where an event wins over a clear in the same cycle
+  // status flags, where an event wins over a clear in the same cycle.
+  // A read returns each flag with its event of the same cycle, so it agrees with
+  // the capture or load that the same edge shows, and a 1PPS read clears both.
   always_ff @(posedge clk) begin
     if (reset) begin
       load_done_flag <= 1'b0;
@@ -309,7 +311,7 @@ module tsi_registers
     end else begin
       load_done_flag <= load_done | (load_done_flag & ~(global_write[TIME_STATUS] & data[1]));
       load_ignored_flag <= load_ignored | (load_ignored_flag & ~(global_write[TIME_STATUS] & data[2]));
-      pps_arrived <= capture_valid | (pps_arrived & ~global_read[PPS_STATUS]);
+      pps_arrived <= (capture_valid | pps_arrived) & ~global_read[PPS_STATUS];
     end
   end
 
@@ -412,8 +414,8 @@ module tsi_registers
   assign global_values[LOAD_SEC_HI] = {16'd0, load_seconds[47:32]};
   assign global_values[LOAD_FRAC] = load_fraction;
   assign global_values[LOAD_NS] = {2'd0, armed_nanoseconds};
-  assign global_values[TIME_STATUS] = {28'd0, step_pending, load_ignored_flag, load_done_flag, load_armed};
-  assign global_values[PPS_STATUS] = {30'd0, capture_invalid, pps_arrived};
+  assign global_values[TIME_STATUS] = {28'd0, step_pending, load_ignored_flag, load_done_flag | load_done, load_armed};
+  assign global_values[PPS_STATUS] = {30'd0, capture_invalid, pps_arrived | capture_valid};
   assign global_values[PPS_SEC_LO] = pps_shadow_seconds[31:0];
   assign global_values[PPS_SEC_HI] = {16'd0, pps_shadow_seconds[47:32]};
   assign global_values[PPS_NS] = {2'd0, pps_shadow_nanoseconds};

@@ -60,9 +60,9 @@ reason = "rate_strap is a deployment strap that is fixed while the block is powe
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync25.q", "u_clock_switch.u_sync10.first_stage", "u_clock_switch.u_sync10.q", "u_registers.u_rate_select.q"]
+from = ["u_clock_switch.idle25", "u_clock_switch.idle10", "u_registers.u_rate_select.q"]
 to = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync10.first_stage"]
-reason = "Each branch of the clock switch combines the rate select with both synchronizer stages of the other branch ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow, and this break-before-make handshake lets an enable change only on its own clock after the other branch has stopped."
+reason = "Each branch of the clock switch combines the rate select with the idle flag of the other branch (both of its synchronizer stages low, registered in its own domain) ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow, and this break-before-make handshake lets an enable change only on its own clock after the other branch has stopped."
 
 [[crossing]]
 scheme = "other"
