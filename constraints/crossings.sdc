@@ -7,7 +7,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_cloc
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks hclk]
 
-# the clock switch passes each branch's idle flag to the other branch's request and two-flop
+# the clock switch passes each branch's first stage to the other branch's request and two-flop
 # synchronizer, so one period of the faster reference bounds these
 set_max_delay -ignore_clock_latency -from [get_clocks ref25] -to [get_clocks ref10] 853.333
 set_max_delay -ignore_clock_latency -from [get_clocks ref10] -to [get_clocks ref25] 853.333

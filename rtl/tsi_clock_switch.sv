@@ -17,10 +17,10 @@ module tsi_clock_switch (
   logic request10;
   logic first25;
   logic first10;
+  logic second25;
+  logic second10;
   logic enable25;
   logic enable10;
-  logic idle25;
-  logic idle10;
   logic gated25;
   logic gated10;
 
@@ -45,35 +45,30 @@ module tsi_clock_switch (
   assign select25 = reset25_n ? rate_select : rate_strap;
   assign select10 = reset10_n ? rate_select : rate_strap;
 
-  // both synchronizer stages low, registered in the branch's own domain.
-  // Each request gate sees the other branch through this one flop, because the
-  // two stages can change in opposite directions on one edge when the select
-  // turns back, and their two paths to a gate could then open it for a moment.
-  always_ff @(posedge ref25_clk) begin
-    idle25 <= ~first25 & ~enable25;
-  end
-
-  always_ff @(posedge ref10_clk) begin
-    idle10 <= ~first10 & ~enable10;
-  end
-
-  // break before make
-  assign request25 = ~select25 & idle10;
-  assign request10 = select10 & idle25;
+  // break before make, on the other branch's first stage alone.
+  // A branch's gate opens only while both of its stages are high, so its first
+  // stage is high from the edge that takes the request to the branch's last
+  // pulse, and a select that turns back before the second stage follows leaves
+  // the branch without a pulse.
+  assign request25 = ~select25 & ~first10;
+  assign request10 = select10 & ~first25;
 
   tsi_sync u_sync25 (
     .clk         (ref25_clk),
     .d           (request25),
     .first_stage (first25),
-    .q           (enable25)
+    .q           (second25)
   );
 
   tsi_sync u_sync10 (
     .clk         (ref10_clk),
     .d           (request10),
     .first_stage (first10),
-    .q           (enable10)
+    .q           (second10)
   );
+
+  assign enable25 = first25 & second25;
+  assign enable10 = first10 & second10;
 
   tsi_clock_gate u_gate25 (
     .clk         (ref25_clk),

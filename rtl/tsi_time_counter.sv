@@ -73,10 +73,6 @@ module tsi_time_counter
   logic [63:0] gap10_sum;
   logic [41:0] gap25;
   logic [41:0] gap10;
-  logic [63:0] switch25_sum;
-  logic [63:0] switch10_sum;
-  logic [41:0] switch25;
-  logic [41:0] switch10;
 
   logic [31:0] step_wide;
   logic [63:0] inc25_stepped;
@@ -195,16 +191,7 @@ module tsi_time_counter
     gap10 <= gap10_sum[41:0];
   end
 
-  // mean switch gap, one period of the old reference and 2.5 of the new
-  assign switch25_sum = fast_add({22'd0, gap25}, {24'd0, inc10_ns_local, inc10_fraction_local}, 1'b0);
-  assign switch10_sum = fast_add({22'd0, gap10}, {24'd0, inc25_ns_local, inc25_fraction_local}, 1'b0);
-
-  always_ff @(posedge clk) begin
-    switch25 <= switch25_sum[41:0];
-    switch10 <= switch10_sum[41:0];
-  end
-
-  // step requests, held over the first edge after a gap, which adds the switch constant alone
+  // step requests, held over the first edge after a gap, which adds the gap constant alone
   assign step_next = (step_pending & gap_now) | step_request_local;
 
   always_ff @(posedge clk) begin
@@ -215,18 +202,18 @@ module tsi_time_counter
     end
   end
 
-  // addend of each rate for the next edge, the switch constant on the rate not in use
+  // addend of each rate for the next edge, the gap constant on the rate not in use
   assign step_wide = {step_ns_local[30], step_ns_local};
   assign inc25_stepped = fast_add({56'd0, inc25_ns_local}, {32'd0, step_wide}, 1'b0);
   assign inc10_stepped = fast_add({56'd0, inc10_ns_local}, {32'd0, step_wide}, 1'b0);
 
   always_ff @(posedge clk) begin
     if (rate_10g) begin
-      addend25 <= {22'd0, switch25};
+      addend25 <= {22'd0, gap25};
       addend10 <= {step_next ? inc10_stepped[31:0] : {24'd0, inc10_ns_local}, inc10_fraction_local};
     end else begin
       addend25 <= {step_next ? inc25_stepped[31:0] : {24'd0, inc25_ns_local}, inc25_fraction_local};
-      addend10 <= {22'd0, switch10};
+      addend10 <= {22'd0, gap10};
     end
   end
 

@@ -60,15 +60,15 @@ reason = "rate_strap is a deployment strap that is fixed while the block is powe
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_switch.idle25", "u_clock_switch.idle10", "u_registers.u_rate_select.q"]
+from = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync10.first_stage", "u_registers.u_rate_select.q"]
 to = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync10.first_stage"]
-reason = "Each branch of the clock switch combines the rate select with the idle flag of the other branch (both of its synchronizer stages low, registered in its own domain) ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow, and this break-before-make handshake lets an enable change only on its own clock after the other branch has stopped."
+reason = "Each branch of the clock switch combines the rate select with the first synchronizer stage of the other branch ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow. A branch's clock gate opens only while both of its stages are high, so this break-before-make handshake lets an enable change only on its own clock, while the other branch's first stage is low."
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_switch.u_sync10.q"]
+from = ["u_clock_switch.u_sync10.first_stage", "u_clock_switch.u_sync10.q"]
 to = ["u_time_counter.*", "u_registers.stage_global"]
-reason = "The 10G enable, which the core reads as the rate in use, changes only while the switch holds the core clock stopped, and the first 25G core edge after it waits for the 25G enable to pass its own two-flop synchronizer, a qualifier that belongs to the switch handshake and not to a listed synchronizer."
+reason = "The 10G enable (both 10G synchronizer stages high), which the core reads as the rate in use, changes only while the switch holds the core clock stopped, and the first 25G core edge after it waits for the 25G enable to pass its own two-flop synchronizer, a qualifier that belongs to the switch handshake and not to a listed synchronizer."
 
 [[crossing]]
 scheme = "reset"
