@@ -167,8 +167,8 @@ check-floorplan-bad: $(BUILD)/7_stitch.odb
 early: $(BUILD)/7_stitch.odb
 	signoff run signoff/tarsier_tsi.toml --early $(BUILD)/7_stitch.odb --out build/signoff-early
 
-ci: bench ci-flow check-floorplan-bad early
-	@echo "ci: 4 passed, 0 failed"
+ci: bench ci-flow check-floorplan-bad early switch-delay switch-delay-bad
+	@echo "ci: 6 passed, 0 failed"
 
 bench:
 	signoff run signoff/tarsier_tsi.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -226,6 +226,25 @@ four-state-bad: $(BUILD)/final.odb
 rate-switch-bad: $(BUILD)/final.odb
 	tests/cases/rate_switch_bypass.sh $(BUILD)/final.v
 	tests/cases/rate_switch_short_reference.sh $(BUILD)/final.v
+
+# the switch alone in cells from its RTL, with one request gate input at a time delayed within the
+# reference crossing bound, and a core reset inside the switch
+.PHONY: switch-delay switch-delay-bad
+switch-delay:
+	scripts/switch_request_delay.sh -o build/sims/switch_request_delay
+
+# the script exits 1 on a short phase and 2 when it could not run
+switch-delay-bad:
+	mkdir -p build/sims/cases
+	status=0; \
+	scripts/switch_request_delay.sh -o build/sims/cases/switch_request_delay tests/cases/clock_switch_two_input_requests.sv \
+		> build/sims/cases/switch_request_delay.log 2>&1 || status=$$?; \
+	if [[ $$status -eq 0 ]]; then \
+		echo "switch_request_delay passed request gates with two inputs from the other branch"; exit 1; \
+	elif [[ $$status -ne 1 ]]; then \
+		grep "ERROR" build/sims/cases/switch_request_delay.log; exit 1; \
+	fi
+	grep "^FAIL request25 input enable10 delayed by 800 ps: .* runs with a phase under 427 ps" build/sims/cases/switch_request_delay.log
 
 # clock tree figures per functional mode for chip integration, and the design figures
 FIGURES := build/figures
