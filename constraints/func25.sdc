@@ -29,12 +29,11 @@ source constraints/crossings.sdc
 # Hold is checked as usual, and holds by about 300 ps at FF, since the launch comes that late.
 set_max_delay -ignore_clock_latency -from [get_cells u_registers.u_rate_select.q*] -to [get_cells u_clock_switch.u_sync25.first_stage*] 853.333
 
-# the rate status (both 10G stages high) changes only while the core clock is stopped, and the 25G
-# request passes a two-flop synchronizer after it, so two periods pass before the first core edge that reads it
+# the rate status (both 10G stages high) falls on the last 10G edge, and the 25G request passes a
+# two-flop synchronizer after it, so two ref25 periods pass before the first 25G core edge that reads it
 set_max_delay -ignore_clock_latency -from [get_cells {u_clock_switch.u_sync10.first_stage* u_clock_switch.u_sync10.q*}] -to [get_clocks ref25] 1706.667
 
-# within the switch the 10G first stage also feeds the 25G request, which keeps the one-period bound
-set_max_delay -ignore_clock_latency -from [get_cells u_clock_switch.u_sync10.first_stage*] -to [get_cells u_clock_switch.u_sync25.*] 853.333
+# within the switch the 10G first stage also feeds the 25G request, whose tighter bound is in the crossings
 
 # with scan_en low every scan flop takes D, so scan_in is never captured and scan_out carries nothing.
 # The delays give the timer the launch and capture that the cut removes.

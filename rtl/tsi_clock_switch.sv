@@ -67,8 +67,20 @@ module tsi_clock_switch (
     .q           (second10)
   );
 
-  assign enable25 = first25 & second25;
-  assign enable10 = first10 & second10;
+  // each enable is a cell of its own, so that synthesis keeps the first stage's
+  // fanout to the gate, the second stage and the other request, and the rate
+  // status's fanout tree hangs after the enable
+  AND2x2_ASAP7_75t_R u_enable25 (
+    .A (first25),
+    .B (second25),
+    .Y (enable25)
+  );
+
+  AND2x2_ASAP7_75t_R u_enable10 (
+    .A (first10),
+    .B (second10),
+    .Y (enable10)
+  );
 
   tsi_clock_gate u_gate25 (
     .clk         (ref25_clk),
