@@ -708,12 +708,14 @@ package tsi_model_pkg;
     endfunction
 
     // one reason per frame, in the order of the frame handling table, and a cut frame keeps an
-    // earlier length or queue drop
+    // earlier length, queue or buffer drop
     function void decide(tsi_frame frame);
       if (frame.data.size() > MAX_LENGTH || (!frame.cut && !frame.length_ok()))
         frame.fate = FATE_DROP_LENGTH;
       else if (frame.planned == FATE_DROP_QUEUE)
         frame.fate = FATE_DROP_QUEUE;
+      else if (frame.planned == FATE_DROP_BUFFER)
+        frame.fate = FATE_DROP_BUFFER;
       else if (frame.cut)
         frame.fate = FATE_DROP_LENGTH;
       else

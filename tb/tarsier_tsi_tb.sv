@@ -20,6 +20,11 @@ module tarsier_tsi_tb;
   localparam int     FILL_STALL_CYCLES = 64;
   localparam int     NEXT_STALL_CYCLES = 24;
 
+  // pin edges swept over one register read, in quarter core periods from the core edge that performs it:
+  // 6 periods before it cover the synchronizer and the capture or load stages behind it
+  localparam int     RACE_QUARTERS_BEFORE = 24;
+  localparam int     RACE_QUARTERS_AFTER = 8;
+
   typedef enum int {
     PATTERN_FULL,
     PATTERN_LINE,
@@ -43,6 +48,12 @@ module tarsier_tsi_tb;
     WINDOW_LOST,
     WINDOW_EITHER
   } reset_window_e;
+
+  typedef enum int {
+    SEQUENCE_NONE,
+    SEQUENCE_DROPS_NEXT,
+    SEQUENCE_STATUS_RACES
+  } sequence_e;
 
   typedef struct packed {
     logic        valid;
@@ -180,6 +191,7 @@ module tarsier_tsi_tb;
   bit       checking = 0;
   bit       ahb_checking = 0;
   tsi_model model;
+  sequence_e apart_request = SEQUENCE_NONE;
 
   int       period25_ps = 853;
   int       high25_ps = 427;
@@ -762,11 +774,16 @@ module tarsier_tsi_tb;
     return frame;
   endfunction
 
-  function automatic void push_frame(int p, tsi_frame frame, pattern_e pattern, bit with_eop = 1);
+  // with a limit, only the first words of the frame and no eop
+  function automatic void push_frame(int p, tsi_frame frame, pattern_e pattern, bit with_eop = 1, int limit = 0);
     int    words;
     word_t word;
     int    index;
     words = (frame.length() + 3) / 4;
+    if (limit > 0) begin
+      words = limit;
+      with_eop = 0;
+    end
     for (int i = 0; i < words; i++) begin
       word.valid = 1'b1;
       word.sop = (i == 0);
@@ -1578,13 +1595,17 @@ module tarsier_tsi_tb;
 
   // reads PPS_STATUS and the capture it copies
   task automatic read_pps(output logic [31:0] status, output tval_t capture);
+    ahb_read(REG_PPS_STATUS, status);
+    if (status[31:2] != 0)
+      fail($sformatf("PPS_STATUS %08h has unused bits set", status));
+    read_pps_shadow(capture);
+  endtask
+
+  task automatic read_pps_shadow(output tval_t capture);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] ns;
     logic [31:0] frac;
-    ahb_read(REG_PPS_STATUS, status);
-    if (status[31:2] != 0)
-      fail($sformatf("PPS_STATUS %08h has unused bits set", status));
     ahb_read(REG_PPS_SEC_LO, low);
     ahb_read(REG_PPS_SEC_HI, high);
     ahb_read(REG_PPS_NS, ns);
@@ -2367,6 +2388,118 @@ module tarsier_tsi_tb;
           void'(send(pair[m], MIN_LENGTH + i, 1, PATTERN_LINE, 4));
       drain();
     end
+
+    run_apart(SEQUENCE_DROPS_NEXT);
+  endtask
+
+  // Merge 0 is held on a frame of port 1 with agg0_ready low while port 0 commits three frames, then
+  // sends a frame that is dropped after its sop and a 64-byte frame after it. The dropped frame is
+  // whole, or cut by the next sop after a limit of words, and the next sop follows its last word after
+  // a gap of idle cycles. A frame that must be stored is marked free in the model so that the run goes
+  // on, and is checked here.
+  task automatic drop_then_sop(string what, bit fill_buffer, int length, int limit, int gap, bit required, bit refuse_after);
+    tsi_frame    dropped;
+    tsi_frame    next;
+    tsi_frame    refused;
+    int          waited;
+    logic [31:0] frames;
+    logic [31:0] drop_queue;
+    logic [31:0] drop_buffer;
+    logic [31:0] drop_length;
+    bit          counted;
+    tsi_port_model port;
+
+    port = model.ports[0];
+    set_ready(0, READY_LOW);
+    void'(send(1, 1024, 1, PATTERN_FULL, 4));
+    waited = 0;
+    while (!agg_valid[0] && waited < 2000) begin
+      @(negedge core_ref);
+      waited++;
+    end
+    if (!agg_valid[0])
+      fail("testbench: merge 0 offered no frame of port 1 to stall on");
+
+    // the merge takes its credits in port 1's frame, after which the entries and lines in use are exact
+    wait_cycles(64);
+    if (fill_buffer) begin
+      void'(send(0, MAX_LENGTH, 1, PATTERN_FULL, 4));
+      void'(send(0, 1200, 1, PATTERN_FULL, 4));
+      void'(send(0, MIN_LENGTH, 1, PATTERN_FULL, 4));
+    end else begin
+      for (int i = 0; i < DESC_DEPTH - 1; i++)
+        void'(send(0, MIN_LENGTH + i, 1, PATTERN_FULL, 4));
+    end
+    dropped = new_frame(0, length, 1);
+    if (fill_buffer)
+      dropped.planned = FATE_DROP_BUFFER;
+    push_frame(0, dropped, PATTERN_FULL, 1, limit);
+    push_gap(0, gap, PATTERN_FULL);
+    next = send(0, MIN_LENGTH, 1, PATTERN_FULL, 4);
+    next.may_drop(FATE_DROP_QUEUE);
+    if (refuse_after) begin
+      refused = send(0, MIN_LENGTH + 8, 1, PATTERN_FULL, 4);
+      refused.planned = FATE_DROP_QUEUE;
+    end
+    wait_lanes();
+    wait_cycles(40);
+
+    counted = 1;
+    if (required) begin
+      ahb_read(port_reg(0, PORT_FRAMES), frames);
+      ahb_read(port_reg(0, PORT_DROP_QUEUE), drop_queue);
+      ahb_read(port_reg(0, PORT_DROP_BUFFER), drop_buffer);
+      ahb_read(port_reg(0, PORT_DROP_LENGTH), drop_length);
+      if (frames != port.frames + 1 || drop_queue != port.drop_queue || drop_buffer != port.drop_buffer ||
+          drop_length != port.drop_length) begin
+        counted = 0;
+        fail($sformatf("frame after a dropped frame, %s: FRAMES %0d, DROP_QUEUE %0d, DROP_BUFFER %0d, DROP_LENGTH %0d, expected %0d, %0d, %0d and %0d with %s stored",
+                       what, frames, drop_queue, drop_buffer, drop_length, port.frames + 1, port.drop_queue,
+                       port.drop_buffer, port.drop_length, next.describe()));
+      end
+    end
+    set_ready(0, READY_HIGH);
+    drain();
+    if (required && counted && !next.received)
+      fail($sformatf("frame after a dropped frame, %s: %s counted but never sent", what, next.describe()));
+  endtask
+
+  // the next sop 1 and 2 cycles after the eop of a frame dropped for the buffer at its 50th line, a sop
+  // that cuts such a frame and must take a free entry, and the same after drops at the eop word and for
+  // length. A sop 1 cycle after the word that decides the drop may find the entry free or not.
+  task automatic drops_and_next_frame();
+    string what [12];
+    int    cases [12][6];
+    what = '{"buffer drop at its 50th line, next sop 1 cycle after its eop",
+             "buffer drop at its 50th line, next sop 2 cycles after its eop",
+             "buffer drop at its 50th line, cut 2 cycles after that line's last word",
+             "buffer drop at its 50th line, cut 6 cycles after that line's last word",
+             "buffer drop at its eop word, next sop 2 cycles after it",
+             "buffer drop at its eop word, next sop 1 cycle after it",
+             "length drop at its 2049th byte, next sop 1 cycle after its eop",
+             "length drop at its eop word with the 2049th byte, next sop 2 cycles after it",
+             "length drop at its eop word with the 2049th byte, next sop 1 cycle after it",
+             "too short at its eop word, next sop 2 cycles after it",
+             "too short at its eop word, next sop 1 cycle after it",
+             "length drop at its 2049th byte, cut 2 cycles after that word"};
+    // buffer filled, length, words before a cut, idle cycles before the next sop, next frame required,
+    // a frame after it refused by the full queue
+    cases = '{'{1, 1000, 0, 0, 1, 0},
+              '{1, 1000, 0, 1, 1, 0},
+              '{1, 1000, 201, 0, 1, 1},
+              '{1, 1000, 205, 0, 1, 1},
+              '{1, 800, 0, 1, 1, 0},
+              '{1, 800, 0, 0, 0, 0},
+              '{0, 2100, 0, 0, 1, 0},
+              '{0, 2052, 0, 1, 1, 0},
+              '{0, 2052, 0, 0, 0, 0},
+              '{0, 60, 0, 1, 1, 0},
+              '{0, 60, 0, 0, 0, 0},
+              '{0, 2200, 514, 0, 1, 1}};
+    set_throttle(0);
+    foreach (cases[i])
+      drop_then_sop(what[i], cases[i][0] != 0, cases[i][1], cases[i][2], cases[i][3], cases[i][4] != 0, cases[i][5] != 0);
+    set_throttle(1);
   endtask
 
   // stamps against the exact counter: offsets, steps and loads across second boundaries, snapshots, 1PPS
@@ -2554,6 +2687,7 @@ module tarsier_tsi_tb;
     read_reg(REG_LOAD_NS);
 
     load_races();
+    run_apart(SEQUENCE_STATUS_RACES);
     pps_with_load(3);
     carry_loads_and_captures(1);
     segment_borrows(4);
@@ -2691,6 +2825,105 @@ module tarsier_tsi_tb;
     read_reg(REG_TIME_STATUS);
     write_reg(REG_TIME_STATUS, 32'h2);
     lock_time(3);
+  endtask
+
+  // A 1PPS edge swept over one PPS_STATUS read. The read either reports the new capture and copies it,
+  // and the next read reports nothing, or it copies the last capture and the next read reports and
+  // copies the new one.
+  task automatic pps_read_races(longint delay_ps);
+    tsi_ahb_request request;
+    logic [31:0]    status;
+    logic [31:0]    next_status;
+    tval_t          last_capture;
+    tval_t          capture;
+    tval_t          next_capture;
+    longint         edge_ps;
+    bit             copied;
+    int             counts [2];
+    counts = '{0, 0};
+    read_pps(status, last_capture);
+    for (int quarter = -RACE_QUARTERS_BEFORE; quarter <= RACE_QUARTERS_AFTER; quarter++) begin
+      request = ahb_post(REG_PPS_STATUS, 0, 0);
+      while (!request.accepted)
+        @(negedge hclk);
+      edge_ps = request.accept_ps + delay_ps + longint'(quarter) * core_period() / 4;
+      if (edge_ps <= $time)
+        fail($sformatf("testbench: 1PPS edge for quarter %0d placed in the past", quarter));
+      fork
+        pps_pulse(edge_ps);
+        ahb_wait(request);
+      join
+      status = request.rdata;
+      read_pps_shadow(capture);
+      read_pps(next_status, next_capture);
+      copied = capture != last_capture;
+      counts[copied]++;
+      if (status[1:0] != {1'b0, copied} || next_status[1:0] != {1'b0, !copied} || next_capture == last_capture ||
+          (copied && next_capture != capture))
+        fail($sformatf("PPS_STATUS against the 1PPS shadow, pin edge %0d quarter periods from the read: PPS_STATUS %0h with %s capture %s in the shadow, then PPS_STATUS %0h with %s",
+                       quarter, status, copied ? "the new" : "the last", time_text(capture), next_status,
+                       time_text(next_capture)));
+      else
+        check_capture(next_capture, pps_last_ps, model.clock, "1PPS capture swept over a PPS_STATUS read");
+      last_capture = next_capture;
+    end
+    note($sformatf("1PPS edges around a PPS_STATUS read: %0d reported at that read, %0d at the next", counts[1], counts[0]));
+    if (counts[0] == 0 || counts[1] == 0)
+      fail("testbench: the 1PPS edges did not cross the PPS_STATUS read");
+  endtask
+
+  // A load edge swept over one TIME_STATUS read, which shows the load armed and not done, or done and
+  // no longer armed.
+  task automatic status_load_races(longint delay_ps, int port);
+    tsi_ahb_request request;
+    logic [31:0]    status;
+    logic [31:0]    next_status;
+    tval_t          armed;
+    longint         edge_ps;
+    int             counts [2];
+    counts = '{0, 0};
+    for (int quarter = -RACE_QUARTERS_BEFORE; quarter <= RACE_QUARTERS_AFTER; quarter++) begin
+      armed = time_make(48'(5000 + RACE_QUARTERS_BEFORE + quarter), 32'd250_000_000, $urandom);
+      arm_load(armed);
+      time_status_free = 1;
+      request = ahb_post(REG_TIME_STATUS, 0, 0);
+      while (!request.accepted)
+        @(negedge hclk);
+      edge_ps = request.accept_ps + delay_ps + longint'(quarter) * core_period() / 4;
+      if (edge_ps <= $time)
+        fail($sformatf("testbench: load edge for quarter %0d placed in the past", quarter));
+      fork
+        load_edge_at(edge_ps);
+        ahb_wait(request);
+      join
+      status = request.rdata;
+      ahb_read(REG_TIME_STATUS, next_status);
+      time_status_free = 0;
+      if (status[1:0] == 2'b01 || status[1:0] == 2'b10)
+        counts[status[1]]++;
+      else
+        fail($sformatf("TIME_STATUS against the load, pin edge %0d quarter periods from the read: TIME_STATUS %0h shows the load %s",
+                       quarter, status, status[0] ? "armed and done" : "neither armed nor done"));
+      if (next_status[1:0] != 2'b10)
+        fail($sformatf("TIME_STATUS %0h after a load edge, expected the load done", next_status));
+      write_reg(REG_TIME_STATUS, 32'h2);
+    end
+    note($sformatf("load edges around a TIME_STATUS read: %0d shown done at that read, %0d still armed", counts[1], counts[0]));
+    if (counts[0] == 0 || counts[1] == 0)
+      fail("testbench: the load edges did not cross the TIME_STATUS read");
+    check_load(armed, port);
+  endtask
+
+  task automatic status_read_races(int port);
+    longint delay_ps;
+    bridge_delay(delay_ps);
+    note($sformatf("bridge delay to the core side %0d ps", delay_ps));
+    if (delay_ps == 0) begin
+      fail("testbench: no bridge delay for the status races, the time is not locked");
+      return;
+    end
+    pps_read_races(delay_ps);
+    status_load_races(delay_ps, port);
   endtask
 
   // 1PPS and load edges at one instant or a third of a cycle apart, where the capture holds the time
@@ -3450,6 +3683,25 @@ module tarsier_tsi_tb;
     #(10 * HCLK_PS);
     read_reg(REG_UNIT);
     read_reg(REG_ID);
+  endtask
+
+  // Two long sequences run in a process of their own. Every task is inlined into the process that
+  // calls it, and the C++ compile time of the test's one process grows much faster than its length.
+  initial begin : apart
+    forever begin
+      wait (apart_request != SEQUENCE_NONE);
+      case (apart_request)
+        SEQUENCE_DROPS_NEXT:   drops_and_next_frame();
+        SEQUENCE_STATUS_RACES: status_read_races(6);
+        default: ;
+      endcase
+      apart_request = SEQUENCE_NONE;
+    end
+  end
+
+  task automatic run_apart(sequence_e which);
+    apart_request = which;
+    wait (apart_request == SEQUENCE_NONE);
   endtask
 
   initial begin : bench
