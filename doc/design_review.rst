@@ -30,7 +30,7 @@ Plan review
    * - R2
      - Going to 25G, an enable that is only held off after its synchronizer can rise mid-way through the last 10G pulse and leave a 153 ps low phase.
      - high
-     - The other branch's enable enters each branch's request ahead of its own two-flop synchronizer, so each enable changes on its own clock and one period after the other branch's last pulse.
+     - The other branch's first synchronizer stage enters each branch's request ahead of its own two-flop synchronizer, and a branch's enable is high while both of its own stages are high, so each enable changes on its own clock and rises one period of its own reference after the other branch's last edge (row F3).
      - ``rate_switch``; rate-switch netlist simulation over many phase offsets
    * - R3
      - A core reset alone in a 10G deployment returned the rate select to 25G and moved the MAC's clock under traffic.
@@ -151,7 +151,7 @@ Review of the specification
    * - S3
      - A core reset in the middle of a switch to 10G turned the select back while the 10G first stage held its request, both enables were high together, and a 40 ps low phase followed.
      - medium
-     - A branch's request waits for both synchronizer stages of the other branch to be low.
+     - A branch's request waits for the other branch's first stage to be low, and a branch's clock gate opens only while both of its own stages are high, so a branch whose select turns back before its second stage follows passes no pulse (row F3).
      - ``rate_switch`` and ``time10`` (core resets across switches); rate-switch netlist simulation (``make rate-switch``)
    * - S4
      - A step of +999,999,999 ns at 999,999,999 ns leaves no candidate of the three in range.
@@ -232,8 +232,8 @@ with the fix that the next pass makes.
    * - L1
      - A core reset in the middle of a switch to 10G, with SDF delays at SS: the 10G second stage (``rate_10g``) reaches the 25G request gate through nine fanout buffers, 1,114 ps after its ref10 edge against 562 ps for the first stage, so for about 490 ps the request sees both 10G stages low and one 25G pulse starts 61 ps after the last 10G pulse.
      - high
-     - mended in the flow (global route stage): each input of a request gate that reaches a stage of the other branch through buffers alone is joined to that stage's own output, so the gate no longer reads ``rate_10g`` past its fanout tree (8 buffers on the route-2 netlist). The bound on the two paths stays the one-period max delay. In the SS SDF run of route-2, with 16 core resets in a switch, no phase at the switch output or a register clock was under 388 ps. Route-5's global route joined nothing: the repair's 60 um wire limit had put two buffers in front of the 25G first stage, and the join took the nearer of them for the request gate. The join now walks back past such buffers to the gate (a98f99a), and func10's repair session joins the gate too.
-     - rate-switch SDF run at SS (reported, not judged); the zero-delay run cannot show it
+     - mended in the RTL (row F3): each request gate reads one flop of the other branch, its first stage, so no two stages of the other branch meet at the gate, and ``rate_10g`` with its fanout tree is no input of it. The flow's join of the gate's inputs to the stages' own nets (global route and func10's repair, up to 30c1dbf) is gone with the cause.
+     - ``make switch-delay``; rate-switch SDF runs at SS and FF
    * - L2
      - ``aggM_ready`` enables the output clock gate, whose clock arrives about 140 ps before its registers, so the gating check misses by 66 and 113 ps at SS.
      - medium
@@ -272,7 +272,7 @@ with the fix that the next pass makes.
    * - L9
      - func10's hold repair fixed the rate status (``u_clock_switch.u_sync10.q``, clocked on ref10 ahead of the switch, about 280 ps before the core registers at FF) into the time counter, a path within ref10 in that mode, and put about 300 ps of buffers into the adder logic that the counter's loop shares with it. func25, where that path is a crossing with its hold cut, then missed setup on the loop by 309.9 ps after the tree and by 94.1 ps after global route's repair (route-5). Route-4's func10 repair had added 10 buffers, since the rate status then reached the counter through a deeper fanout tree.
      - high
-     - mended in the flow (func10's hold repair, a98f99a). The path is real: a switch to 25G ends on a last 10G edge that clocks the counter as the status falls, so its hold is met, not cut. The repair session keeps the logic behind the status's own buffer tree from the repair, so that the delay goes on the status's nets ahead of it, where func25 has its 1,706.7 ps crossing bound to spare. That alone left -80.8 ps (2 buffers, trial l9-cone): the switch's own 25G request gate hung at the far end of the status's 10-buffer chain, 829 ps from the register against the 853.3 ps bound to the 25G synchronizer, so no delay could go on the chain. The gate is now joined to the register first (as in L1), and 395 buffers met func10's hold at 10 ps (trial l9-join). Global route then read +0.32 ps of setup in func25 (route-5: -94.1 ps) with the gate on the status's first buffers (trial l9-trunk). A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, so it is taken out again (814ba5c); shift's repair then met 10 ps with 526 buffers in trial l9-trunk. Route-6's sign-off passes setup on the counter and hold on the rate status in ``func10``.
+     - mended in the flow (func10's hold repair, a98f99a). The path is real: a switch to 25G ends on a last 10G edge that clocks the counter as the status falls, so its hold is met, not cut. The repair session keeps the logic behind the status's own buffer tree from the repair, so that the delay goes on the status's nets ahead of it, where func25 has its 1,706.7 ps crossing bound to spare. That alone left -80.8 ps (2 buffers, trial l9-cone): the switch's own 25G request gate hung at the far end of the status's 10-buffer chain, 829 ps from the register against the 853.3 ps bound to the 25G synchronizer, so no delay could go on the chain. Joining the gate to the register first (as L1 then did) let 395 buffers meet func10's hold at 10 ps (trial l9-join). Since row F3 the 25G request gate reads the 10G first stage, which the status's buffer tree does not carry, so no join is needed. Global route then read +0.32 ps of setup in func25 (route-5: -94.1 ps) with the gate on the status's first buffers (trial l9-trunk). A guard that kept shift's repair off the D pins (0265551) was taken for the cause first; it was not, and it left the bridge's request into its synchronizer at -210.5 ps of hold in shift at SS in route-5's sign-off, so it is taken out again (814ba5c); shift's repair then met 10 ps with 526 buffers in trial l9-trunk. Route-6's sign-off passes setup on the counter and hold on the rate status in ``func10``.
      - trials l9-cone, l9-trunk, l9-join (``runs/closure.rst``); route-6's sign-off slack
    * - L10
      - Route-5's port registers came up to +73.7 ps from the core mean at SS (sign-off's port skew 72.3 ps against 42.7 ps, 70 of 870 registers), at merge 0's output stage in the core's north-east corner. The builder had hung those leaves, through a wire repeater, from a tap 120 um west of them, and the free tree, whose port registers sit at its far leaves, was padded by the mean of all its registers. The late port registers also set the advance flops' hold window against the core mean.
@@ -349,3 +349,65 @@ specification.
      - low
      - skid loads next while the advance flop is set and keeps its word otherwise, which is the same function.
      - ready patterns of the testbench
+
+Faults at the ports and in the clock switch
+-------------------------------------------
+
+Three faults found at the block's ports and in its clock switch after
+release 1.0. Each has a test that fails on the RTL before the fix (30c1dbf)
+and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``PPS_STATUS`` read in the core cycle in which a new capture completes returned bit 0 clear while the read copied the new capture into the 1PPS shadow, and the next read returned bit 0 set and copied it again (4 of 33 pin-edge points a quarter core period apart). A ``TIME_STATUS`` read in the cycle after a load showed the load neither armed nor done (5 of 33 points).
+     - medium
+     - Bit 0 of ``PPS_STATUS`` includes the capture of the same cycle and the read clears it, so a read reports the capture that it copies. Bit 1 of ``TIME_STATUS`` includes the load of the same cycle.
+     - ``time`` (1PPS edges and load edges swept over one status read)
+   * - F2
+     - A frame dropped for a full buffer at its 50th line kept its descriptor entry until two cycles after its ``eop`` word, so a 64-byte frame whose ``sop`` came in the next cycle found the queue full and was dropped (``DROP_QUEUE`` counted it, ``FRAMES`` did not).
+     - high
+     - The entry is released with the frame's lines at the line that finds no free line, and a ``sop`` that cuts such a frame takes a new entry. The interface manual (Ingress ports) gives the cycle from which a dropped frame's entry and lines are free for each kind of drop.
+     - ``drops`` (buffer, length and cut drops, the next ``sop`` one and two cycles after the deciding word)
+   * - F3
+     - Each request gate of the clock switch read both synchronizer stages of the other branch, which change in opposite directions on one edge when a core reset turns the select back. With the 25G gate's ``enable10`` input 800 ps late (inside the 853.3 ps bound) 121 of 1,968 simulated switches gave a core clock phase under 427 ps, the shortest 2 ps. A first fix, an idle flag registered in each branch, fell one edge after the other branch's first stage rose and gave 192 of 2,560 runs under 427 ps with no delay at all.
+     - high
+     - Each request gate reads the select and the other branch's first stage alone, one flop, and a branch's clock gate opens only while both of its own stages are high, so a branch whose select turns back before its second stage follows passes no pulse. The enables are cells of their own, and each first stage reaches the other branch's first stage within 300 ps, which bounds the time error of a switch (specification, Clocks). The gap and the counter's correction are unchanged.
+     - ``make switch-delay`` and ``make switch-delay-bad`` (the switch alone, each request-gate input delayed by 400, 700 and 800 ps, core resets at seven points of a switch in both directions); rate-switch netlist simulations
+
+Review of the clock switch fix
+------------------------------
+
+The fix of row F3 changes the switch's handshake, so the Clocks section of
+the specification was reviewed against the requirements by a reader who
+had no part in it, with a simulation of unmodified copies of the switch RTL
+beside a copy with adjustable wire delays and first stages that resolve
+late. No case gave a phase under 427 ps or both gated clocks high together.
+The rows give the faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The correction assumes that the new request rises as the old branch's last edge comes. It rises a delay d later (clock-to-Q, the request gate and the wire, or a late select), so a switch leaves the counter behind by up to half a new period plus d. With d at the 853.3 ps crossing bound a switch each way reached -2.87 ns against the 2 ns allowed.
+     - medium
+     - The constraints bound each first stage's path into the other branch's first stage at 300 ps, so a switch each way stays within 1.83 ns. The specification states the error as 0.8 ns plus d going to 10G and 0.43 ns plus d going to 25G, and the longer gaps that a core reset can leave (up to 8.0 ns), which the 64 ns reset still covers.
+     - sign-off max-delay slack on the switch's crossings; the routed figures in the run record
+   * - V2
+     - The first stage's settle time before the gate's latch closes is bounded only by the clock-gating check on the path through the enable cell, and in ``func25`` the rate select into the 25G first stage is a max delay that ignores latency, so its arrival could sit at a fixed phase on the ref25 edge.
+     - low
+     - open. The select's arrival on the routed design is given in the run record.
+     - none yet

@@ -81,11 +81,11 @@ Ports
    * - ``pps_in``
      - in
      - 1
-     - one pulse per second, asynchronous, captured on its rising edge
+     - one pulse per second, asynchronous, captured on its rising edge, high and low for at least 8 ns each
    * - ``time_load_in``
      - in
      - 1
-     - time load strobe, asynchronous, acts on its rising edge
+     - time load strobe, asynchronous, acts on its rising edge, high and low for at least 8 ns each
    * - ``ref25_clk``
      - in
      - 1
@@ -162,9 +162,15 @@ is bad is still forwarded, with bit 0 of its FCS status clear.
 
 A descriptor entry is reserved when the ``sop`` word of a frame is taken and
 the frame is not dropped for a full queue. It stays in use until the merge
-selects that frame, or is released at once if the frame is dropped later.
-The ``sop`` check sees the entries in use at the start of its cycle, so an
-entry freed by a selection in that cycle does not count as free. A buffer line
+selects that frame, or until the frame is dropped later. A frame dropped
+after its ``sop`` frees its entry and lines for a ``sop`` word presented two
+or more cycles after the word that decides the drop (its ``eop`` word, the
+word with its 2049th byte, or the word that completes a line that finds no
+free line), and either outcome holds for a ``sop`` word in the cycle between.
+A ``sop`` word that cuts an open frame takes over that frame's entry, if it
+still holds one. The ``sop`` check sees the entries in use at the start of
+its cycle, so an entry freed by a selection in that cycle does not count as
+free. A buffer line
 is in use from its write until the merge's read of it is performed at the
 SRAM. Each port has ``DESC_DEPTH`` entries (4 in this release, set from the first synthesis) and 256 lines
 of 16 bytes.
@@ -299,7 +305,7 @@ and a pending step in the same sum, with one second carried or borrowed.
    * - 1PPS capture
      - each rising edge of ``pps_in`` captures the time less the mean synchronizer latency
    * - rate switch
-     - the first core cycle after the clock gap adds the gap's mean length in place of one increment
+     - the first core cycle after the clock gap adds the gap's mean length, 2.5 increments of the new rate, in place of one increment
 
 On the scale of the stamps, the time of a clock edge is C(k) of the cycle
 that the edge starts, so a word's stamp is the time of the edge that takes
@@ -317,7 +323,8 @@ range. A load with no armed value has no effect.
 
 One rate switch in each direction leaves the time within 2 ns of a reference
 clock that runs without pause, measured at the stamps of frames sent after the
-switch (within 0.8 ns going to 10G and 0.43 ns going to 25G).
+switch (within 0.8 ns going to 10G and 0.43 ns going to 25G, each plus the
+switch's own request delay of at most 0.3 ns, specification, Clocks).
 
 AHB-Lite slave
 --------------
@@ -327,8 +334,8 @@ are high. Only word accesses are served. Every access holds ``hreadyout`` low
 for one or more cycles while the core side performs it, then ends with OKAY,
 or with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait
 OKAY. While ``hsel`` is low, and in the data phase of a transfer to another
-slave, ``hreadyout`` is high and ``hresp`` is OKAY. ``hrdata`` is zero outside
-a read's last data cycle.
+slave, ``hreadyout`` is high and ``hresp`` is OKAY. ``hrdata`` is zero except
+in the last cycle of a read that ends with OKAY.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -460,7 +467,7 @@ at 0x200 + 0x20 x M.
      - ``PPS_STATUS``
      - RO
      - 0
-     - a read copies the last capture into the 1PPS shadow and returns bit 0, a capture arrived since the previous read, and bit 1, the copied capture is invalid
+     - a read copies the last capture into the 1PPS shadow and returns bit 0, set when that capture arrived since the previous read, and bit 1, set when it is invalid. The read clears bit 0.
    * - 0x04C
      - ``PPS_SEC_LO``
      - RO
@@ -548,8 +555,10 @@ Requests that meet
      - the capture is taken and marked invalid in ``PPS_STATUS``
    * - load edge during a rate switch
      - ignored, reported in ``TIME_STATUS`` bit 2, the load stays armed
-   * - 1PPS read while a new capture arrives
-     - the shadow holds the capture copied at the ``PPS_STATUS`` read, and the new one is reported as arrived at the next read
+   * - 1PPS read while a new capture arrives (the capture completes in the core cycle of the ``PPS_STATUS`` read)
+     - bit 0 is set and the new capture is copied into the shadow. The next read returns bit 0 clear, unless yet another capture has completed.
+   * - ``TIME_STATUS`` read in the core cycle in which a load takes effect
+     - bit 0 clear and bit 1 set, so a read shows a load either armed or done
    * - AHB access during a rate switch
      - completes with OKAY once the core clock runs again
    * - AHB access during a core reset
@@ -557,7 +566,7 @@ Requests that meet
    * - AHB access whose acknowledge comes within 3 ``hclk`` periods of the assertion of a core reset
      - OKAY or ERROR, free. Nothing it did outlasts the reset, which returns every register to its reset value.
    * - AHB access after a core reset ends
-     - ERROR when its address phase is sampled before the third rising ``hclk`` edge after cycle 0, served when sampled at the sixth or later, free in between
+     - ERROR when its address phase is sampled before the third rising ``hclk`` edge after the core clock edge that starts cycle 0, served when sampled at the sixth such edge or later, free in between
    * - ``LOAD_NS`` write and a ``time_load_in`` edge taking effect in one core cycle, with a value already armed
      - the edge loads the value armed before the write, and the write arms its own value again
    * - W1C of ``TIME_STATUS`` bit 1 or 2 in the cycle in which that event sets it

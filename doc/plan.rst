@@ -348,9 +348,16 @@ magnitude of at most 999,999,000 ns, which keeps the sum, with up to 2.5
 increments of at most 256 ns, within one second of the range.
 
 The first cycle after a rate-switch gap adds 2.5 increments of the new rate
-in place of one, which is the mean gap (Clocks). The 1PPS capture and the
-load are corrected for the synchronizer's mean latency, and an edge whose
-synchronizer spanned the gap is marked invalid or ignored.
+in place of one, which is the gap's mean less the request delay (Clocks). A
+load adds the same constant of the rate in use for the mean latency of its
+synchronizer, and the 1PPS capture is corrected for that latency too. An
+edge whose synchronizer spanned the gap is marked invalid or ignored. The
+longest gap between core edges outside a core reset is 4.8 ns plus the
+request delay, at most 5.1 ns. With a 1.6 ns period after it that comes to
+6.7 ns, and the minimum width of 8 ns high and 8 ns low on ``pps_in`` and
+``time_load_in`` (interface manual, Ports) covers it with the
+synchronizer's setup and hold, so at least one core edge samples each
+level.
 
 Register bridge
 ---------------
@@ -395,26 +402,73 @@ Clocks
      - 10.0 ns
      - every scan flop in ``shift``
 
-The switch gates each reference with an ICG. The request of a branch, its
-rate selected and both synchronizer stages of the other branch low, passes a
-two-flop synchronizer in that branch's own domain, and its output is the ICG
-enable. An enable therefore changes only on its own clock, and rises at least
-one period after the other branch's last pulse has ended. Holding off on
-both stages, not only on the other enable, matters when the select turns
-back while the other branch's first stage has already taken its request (a
-core reset in the middle of a switch): that branch then passes at most one
-whole pulse, and this branch waits for it. The gated clocks are
-joined by an OR cell. A test mux after the switch selects ``scan_clk`` when
-``test_mode`` is high, and a second test mux does the same for ``hclk``. One
-tree serves the core clock in both functional modes.
+The switch gates each reference with an ICG. The request of a branch is its
+rate selected and the other branch's first synchronizer stage low. It passes
+a two-flop synchronizer in the branch's own domain, and the branch's ICG
+enable is high while both of its stages are high. The 10G enable is also
+``rate_10g``, which the core reads as the rate in use.
 
-Switching from 25G to 10G, the last 25G edge comes two ref25 periods after
-the select changes, and the first 10G edge comes 2 to 3 ref10 periods after
-that, with the phase of the two references. The gap's mean is 2.5 periods of
-the new reference, and its spread is one period, so the correction leaves at
-most 0.8 ns going to 10G and 0.43 ns going to 25G. The enable of the branch
-in use is stable for a full period before the first new edge, and the
-counter reads it as the rate in use.
+A branch's first stage is high from the edge that takes its request to the
+edge of the branch's last pulse. When the request falls, the first stage
+falls at the next edge and the enable falls with it, but the ICG latch is
+closed while its clock is high and still passes the pulse of that edge,
+which is the last one. Each request gate has two inputs, the select and the
+other branch's first stage. The other branch is seen through that one flop,
+so a turn-back cannot open the gate through skew between two stages of the
+other branch. The later of the two inputs sets when the request rises, and
+no flop other than the first stage samples a request. An enable changes
+only on its own clock, since it is an AND of two flops of its own domain. It rises one
+period of its own reference after its first stage, which takes the request
+no earlier than the other branch's last edge, and its first pulse follows
+one period later. The gated clock stays low while the ICG latch is open, so
+the first stage has nearly a whole period to settle before the latch closes,
+as in a two-flop synchronizer. That settle time is the period less the path
+from the first stage through the AND to the ICG enable, and only the
+clock-gating check bounds that path.
+
+A select that turns back before a branch's second stage has followed its
+first (a core reset in the middle of a switch) leaves that branch without a
+pulse. Its first stage falls on the edge at which its second stage rises,
+and the enable never rises. The AND may glitch on that edge, but only while
+the ICG latch is closed. The other branch's request rises as the first
+stage falls. A select that turns back after a branch's enable has risen
+stops that branch as in a plain switch, with its last pulse on the edge at
+which its first stage falls. A branch abandoned by a turn-back therefore
+passes no pulse if its second stage had not followed, and otherwise stops
+normally.
+
+The gated clocks are joined by an OR cell. A test mux after the switch
+selects ``scan_clk`` when ``test_mode`` is high, and a second test mux does
+the same for ``hclk``. One tree serves the core clock in both functional
+modes.
+
+Switching from 25G to 10G, the last 25G edge is the first ref25 edge after
+the select changes. The first edge of the new branch comes 2 to 3 periods of
+the new reference plus a delay d after the last edge of the old one, with
+the phase of the two references (3.2 to 4.8 ns plus d going to 10G, 1.71 to
+2.56 ns plus d going to 25G). The delay d runs from the old branch's last
+edge to the new branch's request at the D pin of its first stage. It is the
+old first stage's clock-to-Q, the request gate and the wire, or the arrival
+of a select that reaches the new branch's gate later than that. The shortest
+low phase at the switch output is two ref25 periods less half a ref10
+period (0.91 ns) plus d, going to 25G.
+
+The counter's correction adds 2.5 periods of the new reference, so a switch
+leaves a time error of at most half a new period plus d (0.8 ns plus d going
+to 10G, 0.43 ns plus d going to 25G). The crossing constraints bound each
+first stage's path into the other branch's first stage at 300 ps. A switch
+each way therefore stays within 0.8 + 0.43 + 2 x 0.3 = 1.83 ns of the 2 ns
+that the requirement allows, provided that the select reaches the two
+request gates within 300 ps of each other. The select reaches both gates
+from one register (``u_registers.u_rate_select``) through the switch's
+select multiplexers, and the run records give the routed design's figures.
+
+``rate_10g`` rises a full ref10 period before the first 10G edge, but it
+falls on the last 10G edge itself. The core registers that read it must
+therefore see it change after their own clock edge. In ``func10`` this is a
+hold path within ref10 across about 400 ps of tree insertion, which the
+``func10`` hold repair meets (review L9). In ``func25`` it is a crossing
+bounded at two ref25 periods.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -436,9 +490,11 @@ counter reads it as the rate in use.
 The 427 ps limit on core clock phases is checked in a zero-delay simulation
 of the final netlist at 1 ps resolution, with ref25 drawn at 427 ps high and
 427 ps low and ref10 at 800 and 800 ps, at the switch output and at one
-register clock pin, over many phase offsets in both directions. An
-SDF-annotated run at the slow and fast corners reports the tree's duty-cycle
-distortion beside it.
+register clock pin, over many phase offsets in both directions. The drawn
+ref25 period is 854 ps, slightly longer than the true one (half period
+426.67 ps), and the testbench's ``rate_switch`` run programs the 25G
+increment for 854 ps to match. An SDF-annotated run at the slow and fast
+corners reports the tree's duty-cycle distortion beside it.
 
 Clock tree
 ~~~~~~~~~~
@@ -520,10 +576,12 @@ cts-clone) did not remove the levels below them. Meeting the budget takes a
 trunk of fewer, stronger levels that reaches the clock gates and the free
 leaf buffers directly, which is open (review L3).
 
-The request gate of each branch reads both stages of the other branch's
-synchronizer straight from the stages' own outputs, ahead of the fanout
-buffers that ``rate_10g`` gets across the core, so that the two stages reach
-it with matched delay.
+Each request gate reads the other branch's first stage. The fanout buffers
+that ``rate_10g`` gets across the core hang after the AND of the two 10G
+stages, so they are not on the switch's handshake. The crossing constraints
+bound each first stage's path into the other branch's first stage (Clocks),
+and in ``func25`` the paths from the 10G first and second stages into the
+core take the two-period bound of the rate status.
 
 Hold is repaired in each mode, since each times paths that the others do not:
 ``func25`` after the tree, then ``func10`` (the 10G enable into the core
@@ -550,13 +608,22 @@ of the slave, so an access right after its release is not lost. In
 ``test_mode`` the synchronized resets follow the pins. The minimum reset
 lengths and their effects are in the interface manual (Resets).
 
-The core reset must last 64 ns. At 10G this covers a switch gap of up to
-4.8 ns, the two synchronizer stages and the distribution stage, the slave's
-sight of the reset through its own synchronizer (12 ns), its ERROR response
-(8 ns) and the core's sight of the dropped request (4.8 ns). ``hresetn`` must
-last 8 ``hclk`` periods, which covers a core-side access of up to 10 core
-cycles and the return of its acknowledge through the synchronizer, which
-keeps sampling during the reset.
+The core reset must last 64 ns. A reset that turns a switch back can leave
+a longer gap than a plain switch, up to 6.4 ns with no wire delay and up to
+8.0 ns with the delays at their bounds. In the longest case the last 10G
+edge f1 comes after ``select10`` fell, and the 25G first stage takes its
+request at a ref25 edge more than 746 ps later. A core reset with
+``rate_strap`` at 10G comes before the next ref25 edge, where the 25G first
+stage falls as its second stage rises, so the 25G enable never rises. The
+10G first stage then takes its request at f1 + 3.2 ns, and the first 10G
+edge comes at f1 + 6.4 ns. At 10G the 64 ns covers such a gap (8.0 ns), the
+two synchronizer stages and the two distribution stages (6.4 ns), the
+slave's sight of the reset through its own synchronizer (12 ns), its ERROR
+response (8 ns) and the core's sight of the dropped request (4.8 ns),
+39.2 ns in all. ``hresetn`` must last 8 ``hclk``
+periods, which covers a core-side access of up to 10 core cycles and the
+return of its acknowledge through the synchronizer, which keeps sampling
+during the reset.
 
 Test
 ----
