@@ -14,6 +14,16 @@ module tarsier_tsi_tb;
   localparam longint EDGE_SLACK_PS = 2;
   localparam int     LATENCY_LIMIT_CYCLES = 20;
 
+  // stamp error limits of a rate switch, and the plain switch pairs that sweep the reference phases
+  localparam real    SWITCH_TO10_LIMIT_PS = 800.0;
+  localparam real    SWITCH_TO25_LIMIT_PS = 430.0;
+  localparam real    SWITCH_PAIR_LIMIT_PS = 2000.0;
+  localparam int     SWEEP_PAIRS = 8;
+
+  // the RATE_CTRL write of a switch to 10G has its address phase this long before a ref25 edge, so that
+  // the select reaches the switch at the same ref25 edge after it in every switch of the sweep
+  localparam longint SWEEP_PHASE25_PS = 427;
+
   // a stall this long lets the merge fill its egress FIFO behind the held word (16 reads at no less than
   // half rate against ingress writes, through a credit loop of at most 13 cycles, take under 48); the
   // shorter one covers the read and the aligner for the word after the held one
@@ -200,6 +210,8 @@ module tarsier_tsi_tb;
   int       phase25_ps = 0;
   int       phase10_ps = 0;
   int       phaseh_ps = 0;
+  longint   rise25_ps = 0;
+  longint   rise10_ps = 0;
   longint   watchdog_ps = 400_000_000;
 
   // core clock as the testbench expects it: the reference of the rate in use
@@ -301,25 +313,30 @@ module tarsier_tsi_tb;
 
   // clocks
 
+  // a reference that is not driving the core can be moved to a later phase by pushing its next rising edge
   initial begin : clock25
     #1;
-    #(phase25_ps);
+    rise25_ps = $time + phase25_ps;
     forever begin
+      while ($time < rise25_ps)
+        #(rise25_ps - $time);
       ref25_clk = 1'b1;
       #(high25_ps);
       ref25_clk = 1'b0;
-      #(period25_ps - high25_ps);
+      rise25_ps += period25_ps;
     end
   end
 
   initial begin : clock10
     #1;
-    #(phase10_ps);
+    rise10_ps = $time + phase10_ps;
     forever begin
+      while ($time < rise10_ps)
+        #(rise10_ps - $time);
       ref10_clk = 1'b1;
       #(high10_ps);
       ref10_clk = 1'b0;
-      #(period10_ps - high10_ps);
+      rise10_ps += period10_ps;
     end
   end
 
@@ -336,6 +353,22 @@ module tarsier_tsi_tb;
 
   function automatic longint core_period();
     return tb_rate ? period10_ps : period25_ps;
+  endfunction
+
+  // offset from a time to the next edge of a grid that has an edge at rise_ps
+  function automatic longint phase_after(longint rise_ps, longint period_ps, longint from_ps);
+    longint offset;
+    offset = (rise_ps - from_ps) % period_ps;
+    return offset < 0 ? offset + period_ps : offset;
+  endfunction
+
+  // delays the next rising edge of a reference so that its edges fall on edge_ps, for a reference that is
+  // not driving the core
+  function automatic void move_reference(bit ten, longint edge_ps);
+    if (ten)
+      rise10_ps += phase_after(edge_ps, period10_ps, rise10_ps);
+    else
+      rise25_ps += phase_after(edge_ps, period25_ps, rise25_ps);
   endfunction
 
   function automatic longint edge_time(longint cycle);
@@ -3097,17 +3130,74 @@ module tarsier_tsi_tb;
     reset_during_switch(4, delay_ps);
   endtask
 
-  // two switches for the figure, then switches with 1PPS and load edges around the gap, and resets during them
+  // a switch with no other event: the reference that is off is moved to offset_ps after an edge of the
+  // running one, and error_ps is the mean stamp error after the switch against the free-running reference
+  task automatic plain_switch(bit to10, longint offset_ps, tval_t reference_value, longint reference_ps, int p,
+                              output real error_ps);
+    tsi_ahb_request request;
+    tsi_time_model  old_clock;
+    tsi_frame       frames [$];
+    longint         address_ps;
+    longint         running_ps;
+    bit             placed;
+    drain();
+    wait_cycles(10);
+    old_clock = model.clock.copy();
+
+    // address phase at a fixed phase of the running reference
+    placed = 0;
+    for (int i = 0; i < 1000 && !placed; i++) begin
+      @(posedge hclk);
+      address_ps = $time + HCLK_PS;
+      if (to10) begin
+        running_ps = phase_after(rise25_ps, period25_ps, address_ps);
+        placed = running_ps >= SWEEP_PHASE25_PS - 8 && running_ps <= SWEEP_PHASE25_PS + 8;
+      end else begin
+        running_ps = phase_after(rise10_ps, period10_ps, address_ps);
+        placed = running_ps >= period10_ps / 4 && running_ps < 3 * period10_ps / 4;
+      end
+    end
+    if (!placed)
+      fail("no hclk edge found at the planned phase of the running reference");
+    move_reference(to10, address_ps + running_ps + offset_ps);
+    request = ahb_post(REG_RATE_CTRL, 1, {31'd0, to10});
+    ahb_wait(request);
+    if (request.accept_ps != address_ps)
+      fail($sformatf("RATE_CTRL write accepted at %0d ps, planned for %0d ps", request.accept_ps, address_ps));
+
+    wait_rate(to10);
+    model.clock.unlock(edge_time(core_cycle), old_clock.at_ps(edge_time(core_cycle)), half_period_tolerance());
+    #(60000);
+
+    // stamps after the switch against the reference
+    for (int q = 0; q < PORTS; q++)
+      frames.push_back(send(q, MIN_LENGTH + 16 * q, 1, PATTERN_FULL, 2));
+    drain();
+    error_ps = 0;
+    foreach (frames[i])
+      error_ps += units_to_ps(time_diff(frames[i].got_stamp,
+                                        time_add(reference_value, ps_to_units(frames[i].take_ps - reference_ps))));
+    error_ps = error_ps / frames.size();
+    lock_time(p);
+  endtask
+
+  // plain switches over the reference phases for the figure, then switches with 1PPS and load edges around
+  // the gap, and resets during them
   task automatic test_rate_switch();
     tval_t       inc25;
     tval_t       reference_value;
     longint      reference_ps;
     real         worst;
-    real         after_first;
+    real         worst10;
+    real         worst25;
+    real         levels [$];
+    real         change_ps;
+    real         pair_ps;
+    real         limit_ps;
+    longint      offset_ps;
     longint      latency_ps;
     int          invalid_captures;
     int          ignored_loads;
-    tsi_frame    frames [$];
     real         error_ps;
     logic [31:0] status;
     tsi_time_model old_clock;
@@ -3136,116 +3226,129 @@ module tarsier_tsi_tb;
     bridge_delay(latency_ps);
     note($sformatf("bridge delay to the core side %0d ps", latency_ps));
 
+    // pairs of plain switches, with the reference that is off placed at phases spread over its period
     worst = 0;
-    after_first = 0;
+    worst10 = 0;
+    worst25 = 0;
+    levels.push_back(0.0);
+    for (int i = 1; i <= 2 * SWEEP_PAIRS; i++) begin
+      to10 = i % 2;
+      if (to10) begin
+        offset_ps = 100 + (i / 2) * period10_ps / SWEEP_PAIRS;
+        limit_ps = SWITCH_TO10_LIMIT_PS;
+      end else begin
+        offset_ps = 50 + (i / 2 - 1) * period25_ps / SWEEP_PAIRS;
+        limit_ps = SWITCH_TO25_LIMIT_PS;
+      end
+      plain_switch(to10, offset_ps, reference_value, reference_ps, i % PORTS, error_ps);
+      levels.push_back(error_ps);
+      change_ps = error_ps - levels[i - 1];
+      note($sformatf("switch to %s, reference %0d ps after the running one: stamps moved %0.1f ps", to10 ? "10G" : "25G",
+                     offset_ps, change_ps));
+      change_ps = change_ps < 0 ? -change_ps : change_ps;
+      if (to10 && change_ps > worst10)
+        worst10 = change_ps;
+      if (!to10 && change_ps > worst25)
+        worst25 = change_ps;
+      if (change_ps > limit_ps + EDGE_SLACK_PS)
+        fail($sformatf("stamp error of %0.1f ps after a switch to %s, over %0.0f ps", change_ps, to10 ? "10G" : "25G",
+                       limit_ps));
+
+      pair_ps = i >= 2 ? error_ps - levels[i - 2] : 0.0;
+      pair_ps = pair_ps < 0 ? -pair_ps : pair_ps;
+      if (pair_ps > SWITCH_PAIR_LIMIT_PS)
+        fail($sformatf("stamp error of %0.1f ps after a switch in each direction, over %0.0f ps", pair_ps,
+                       SWITCH_PAIR_LIMIT_PS));
+
+      // the figure takes one switch each way, from 25G and back
+      if (to10 && change_ps > worst)
+        worst = change_ps;
+      if (!to10 && pair_ps > worst)
+        worst = pair_ps;
+    end
+    $display("FIGURE switch_time_error_ps %0.1f", worst);
+    note($sformatf("stamp error after a switch to 10G at most %0.1f ps, to 25G %0.1f ps, after both %0.1f ps", worst10,
+                   worst25, worst));
+
     invalid_captures = 0;
     ignored_loads = 0;
-    for (int s = 0; s < 10; s++) begin
+    for (int s = 2; s < 10; s++) begin
       to10 = (s % 2) == 0;
       drain();
       wait_cycles(10);
       old_clock = model.clock.copy();
 
-      if (s >= 2) begin
-        armed = time_add_ns(model.clock.at_cycle(core_cycle), 1_000_000 + 1000 * s);
-        arm_load(armed);
-      end
+      armed = time_add_ns(model.clock.at_cycle(core_cycle), 1_000_000 + 1000 * s);
+      arm_load(armed);
 
       request = ahb_post(REG_RATE_CTRL, 1, {31'd0, to10});
       while (!request.accepted)
         @(negedge hclk);
       select_ps = request.accept_ps + latency_ps;
       pps_ps = select_ps + 2000 * (s - 2) - 3000;
-      if (s >= 2) begin
-        fork
-          pps_pulse(pps_ps);
-          load_edge_at(pps_ps + 1000);
-        join_none
-      end
+      fork
+        pps_pulse(pps_ps);
+        load_edge_at(pps_ps + 1000);
+      join_none
       ahb_wait(request);
 
       wait_rate(to10);
-      if (s >= 2)
-        model.clock.forget();
-      else
-        model.clock.unlock(edge_time(core_cycle), old_clock.at_ps(edge_time(core_cycle)),
-                           model.clock.increment / 2 + ps_to_units(EDGE_SLACK_PS));
+      model.clock.forget();
       #(60000);
 
-      // stamps after the switch against the reference
-      frames.delete();
       for (int p = 0; p < PORTS; p++)
-        frames.push_back(send(p, MIN_LENGTH + 16 * p, 1, PATTERN_FULL, 2));
+        void'(send(p, MIN_LENGTH + 16 * p, 1, PATTERN_FULL, 2));
       drain();
-      if (s < 2) begin
-        foreach (frames[i]) begin
-          error_ps = units_to_ps(time_diff(frames[i].got_stamp,
-                                           time_add(reference_value, ps_to_units(frames[i].take_ps - reference_ps))));
-          error_ps = error_ps < 0 ? -error_ps : error_ps;
-          if (error_ps > worst)
-            worst = error_ps;
-        end
-        if (s == 0)
-          after_first = worst;
-      end
       lock_time(s % PORTS);
 
-      if (s >= 2) begin
-        read_pps(status, capture);
-        if (!status[0])
-          fail("no 1PPS capture reported after a switch");
-        if (status[1]) begin
-          invalid_captures++;
-          if (pps_last_ps < request.accept_ps - 3 * old_clock.period_ps || pps_last_ps > request.done_ps)
-            fail($sformatf("1PPS capture marked invalid for an edge at %0d ps, away from the switch", pps_last_ps));
-        end else begin
-          // a valid capture is the counter at the edge, within half a period and the switch's own error; the load
-          // edge follows 1 ns later, so the capture may also see the loaded time
-          limit = tdiff_t'(model.clock.increment + old_clock.increment / 2 + ps_to_units(EDGE_SLACK_PS));
-          error = time_diff(capture, old_clock.at_ps(pps_last_ps));
-          if (error > limit || -error > limit) begin
-            error = time_diff(capture, model.clock.at_ps(pps_last_ps));
-            if (error > limit || -error > limit)
-              fail($sformatf("1PPS capture %s near a switch, counter %s or %s at the edge", time_text(capture),
-                             time_text(old_clock.at_ps(pps_last_ps)), time_text(model.clock.at_ps(pps_last_ps))));
-          end
+      read_pps(status, capture);
+      if (!status[0])
+        fail("no 1PPS capture reported after a switch");
+      if (status[1]) begin
+        invalid_captures++;
+        if (pps_last_ps < request.accept_ps - 3 * old_clock.period_ps || pps_last_ps > request.done_ps)
+          fail($sformatf("1PPS capture marked invalid for an edge at %0d ps, away from the switch", pps_last_ps));
+      end else begin
+        // a valid capture is the counter at the edge, within half a period and the switch's own error; the load
+        // edge follows 1 ns later, so the capture may also see the loaded time
+        limit = tdiff_t'(model.clock.increment + old_clock.increment / 2 + ps_to_units(EDGE_SLACK_PS));
+        error = time_diff(capture, old_clock.at_ps(pps_last_ps));
+        if (error > limit || -error > limit) begin
+          error = time_diff(capture, model.clock.at_ps(pps_last_ps));
+          if (error > limit || -error > limit)
+            fail($sformatf("1PPS capture %s near a switch, counter %s or %s at the edge", time_text(capture),
+                           time_text(old_clock.at_ps(pps_last_ps)), time_text(model.clock.at_ps(pps_last_ps))));
         end
-        time_status_free = 1;
-        ahb_read(REG_TIME_STATUS, status);
-        time_status_free = 0;
-        if (status[2]) begin
-          ignored_loads++;
-          if (!status[0] || status[1])
-            fail($sformatf("TIME_STATUS %0h after an ignored load, expected it still armed", status));
-          if (load_edge_ps < request.accept_ps - 3 * old_clock.period_ps || load_edge_ps > request.done_ps)
-            fail($sformatf("load edge at %0d ps ignored away from the switch", load_edge_ps));
-          error = time_diff(model.clock.at_ps(load_edge_ps), old_clock.at_ps(load_edge_ps));
-          if (error > tdiff_t'(model.clock.increment / 2 + ps_to_units(EDGE_SLACK_PS)) ||
-              -error > tdiff_t'(model.clock.increment / 2 + ps_to_units(EDGE_SLACK_PS)))
-            fail($sformatf("time moved by %0.1f ps over a switch with an ignored load", units_to_ps(error)));
-          time_armed = 1;
-          time_loaded = 0;
-          time_ignored = 1;
-          write_reg(REG_TIME_STATUS, 32'h4);
-          load_edge_at($time + $urandom_range(9000, 1000));
-          #(50000);
-          check_load(armed, (s + 3) % PORTS);
-        end else begin
-          if (status[0] || !status[1])
-            fail($sformatf("TIME_STATUS %0h after a load edge, expected the load done", status));
-          error = time_diff(model.clock.at_ps(load_edge_ps), armed);
-          if (error > tdiff_t'(model.clock.increment + old_clock.increment) || -error > tdiff_t'(model.clock.increment + old_clock.increment))
-            fail($sformatf("load of %s near a switch: counter %s at the pin edge", time_text(armed), time_text(model.clock.at_ps(load_edge_ps))));
-        end
-        write_reg(REG_TIME_STATUS, 32'h6);
       end
+      time_status_free = 1;
+      ahb_read(REG_TIME_STATUS, status);
+      time_status_free = 0;
+      if (status[2]) begin
+        ignored_loads++;
+        if (!status[0] || status[1])
+          fail($sformatf("TIME_STATUS %0h after an ignored load, expected it still armed", status));
+        if (load_edge_ps < request.accept_ps - 3 * old_clock.period_ps || load_edge_ps > request.done_ps)
+          fail($sformatf("load edge at %0d ps ignored away from the switch", load_edge_ps));
+        error = time_diff(model.clock.at_ps(load_edge_ps), old_clock.at_ps(load_edge_ps));
+        if (error > tdiff_t'(model.clock.increment / 2 + ps_to_units(EDGE_SLACK_PS)) ||
+            -error > tdiff_t'(model.clock.increment / 2 + ps_to_units(EDGE_SLACK_PS)))
+          fail($sformatf("time moved by %0.1f ps over a switch with an ignored load", units_to_ps(error)));
+        time_armed = 1;
+        time_loaded = 0;
+        time_ignored = 1;
+        write_reg(REG_TIME_STATUS, 32'h4);
+        load_edge_at($time + $urandom_range(9000, 1000));
+        #(50000);
+        check_load(armed, (s + 3) % PORTS);
+      end else begin
+        if (status[0] || !status[1])
+          fail($sformatf("TIME_STATUS %0h after a load edge, expected the load done", status));
+        error = time_diff(model.clock.at_ps(load_edge_ps), armed);
+        if (error > tdiff_t'(model.clock.increment + old_clock.increment) || -error > tdiff_t'(model.clock.increment + old_clock.increment))
+          fail($sformatf("load of %s near a switch: counter %s at the pin edge", time_text(armed), time_text(model.clock.at_ps(load_edge_ps))));
+      end
+      write_reg(REG_TIME_STATUS, 32'h6);
     end
-    $display("FIGURE switch_time_error_ps %0.1f", worst);
-    note($sformatf("stamp error after the first switch %0.1f ps, after both %0.1f ps", after_first, worst));
-    if (after_first > 800.0 + EDGE_SLACK_PS)
-      fail($sformatf("stamp error of %0.1f ps after a switch to 10G, over 800 ps", after_first));
-    if (worst > 2000.0)
-      fail($sformatf("stamp error of %0.1f ps after a switch in each direction, over 2000 ps", worst));
     if (invalid_captures == 0)
       fail("no 1PPS edge in a switch gap was marked invalid");
     if (ignored_loads == 0)
