@@ -380,7 +380,7 @@ and passes after it.
      - Each request gate of the clock switch read both synchronizer stages of the other branch, which change in opposite directions on one edge when a core reset turns the select back. With the 25G gate's ``enable10`` input 800 ps late (inside the 853.3 ps bound) 121 of 1,968 simulated switches gave a core clock phase under 427 ps, the shortest 2 ps. A first fix, an idle flag registered in each branch, fell one edge after the other branch's first stage rose and gave 192 of 2,560 runs under 427 ps with no delay at all.
      - high
      - Each request gate reads the select and the other branch's first stage alone, one flop, and a branch's clock gate opens only while both of its own stages are high, so a branch whose select turns back before its second stage follows passes no pulse. The enables are cells of their own, and each first stage reaches the other branch's first stage within 300 ps, which bounds the time error of a switch (specification, Clocks). The gap and the counter's correction are unchanged.
-     - ``make switch-delay`` and ``make switch-delay-bad`` (the switch alone, each request-gate input delayed by 400, 700 and 800 ps, core resets at seven points of a switch in both directions); rate-switch netlist simulations
+     - ``make switch-delay`` and ``make switch-delay-bad`` (the switch alone, each request-gate input delayed by 400, 700 and 800 ps, core resets at seven points of a switch in both directions); ``rate_switch`` (eight pairs of switches over the reference phase, each switch's stamp error); rate-switch netlist simulations
 
 Review of the clock switch fix
 ------------------------------
@@ -405,7 +405,7 @@ The rows give the faults that the review showed.
      - The correction assumes that the new request rises as the old branch's last edge comes. It rises a delay d later (clock-to-Q, the request gate and the wire, or a late select), so a switch leaves the counter behind by up to half a new period plus d. With d at the 853.3 ps crossing bound a switch each way reached -2.87 ns against the 2 ns allowed.
      - medium
      - The constraints bound each first stage's path into the other branch's first stage at 300 ps, so a switch each way stays within 1.83 ns. The specification states the error as 0.8 ns plus d going to 10G and 0.43 ns plus d going to 25G, and the longer gaps that a core reset can leave (up to 8.0 ns), which the 64 ns reset still covers.
-     - sign-off max-delay slack on the switch's crossings; the routed figures in the run record
+     - sign-off max-delay slack on the switch's crossings and the routed figures in the run record; ``rate_switch`` (each switch's stamp error over eight reference phases each way)
    * - V2
      - The first stage's settle time before the gate's latch closes is bounded only by the clock-gating check on the path through the enable cell, and in ``func25`` the rate select into the 25G first stage is a max delay that ignores latency, so its arrival could sit at a fixed phase on the ref25 edge.
      - low

@@ -26,9 +26,10 @@ for tool in yosys python3 iverilog vvp; do
   fi
 done
 rm -rf "$out"
-mkdir -p "$out/sdf" "$out/runs" "$out/tmp"
-TMPDIR=$(realpath "$out/tmp")
-export TMPDIR
+mkdir -p "$out/sdf" "$out/runs"
+
+# yosys-abc can hang on a long TMPDIR
+export TMPDIR=/tmp
 scripts/sim_cells.sh "$out/asap7_cells.v" || exit 2
 
 # the switch alone in ASAP7 cells, each request gate in a module of its own
