@@ -65,12 +65,6 @@ to = ["u_clock_switch.u_sync25.first_stage", "u_clock_switch.u_sync10.first_stag
 reason = "Each branch of the clock switch combines the rate select with the first synchronizer stage of the other branch ahead of its own two-flop synchronizer, which the synchroniser scheme does not allow. A branch's clock gate opens only while both of its stages are high, so this break-before-make handshake lets an enable change only on its own clock, while the other branch's first stage is low."
 
 [[crossing]]
-scheme = "other"
-from = ["u_clock_switch.u_sync10.first_stage", "u_clock_switch.u_sync10.q"]
-to = ["u_time_counter.*", "u_registers.stage_global"]
-reason = "The 10G enable (both 10G synchronizer stages high), which the core reads as the rate in use, changes only while the switch holds the core clock stopped, and the first 25G core edge after it waits for the 25G enable to pass its own two-flop synchronizer, a qualifier that belongs to the switch handshake and not to a listed synchronizer."
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "core_rst_n asserts asynchronously and reaches only the clear and preset pins of the reset synchronizer stages in ref25, ref10 and the core clock, which release it on their own clock."

@@ -355,6 +355,14 @@ module tarsier_tsi_tb;
     return tb_rate ? period10_ps : period25_ps;
   endfunction
 
+  // The first quarter of a race sweep whose pin edge still lies ahead once the acceptance of the read
+  // has been seen, which can be half an hclk period after it.
+  function automatic int first_race_quarter(longint delay_ps);
+    longint quarters;
+    quarters = (delay_ps - HCLK_PS / 2 - 500) * 4 / core_period();
+    return quarters < RACE_QUARTERS_BEFORE ? -int'(quarters) : -RACE_QUARTERS_BEFORE;
+  endfunction
+
   // offset from a time to the next edge of a grid that has an edge at rise_ps
   function automatic longint phase_after(longint rise_ps, longint period_ps, longint from_ps);
     longint offset;
@@ -2875,7 +2883,7 @@ module tarsier_tsi_tb;
     int             counts [2];
     counts = '{0, 0};
     read_pps(status, last_capture);
-    for (int quarter = -RACE_QUARTERS_BEFORE; quarter <= RACE_QUARTERS_AFTER; quarter++) begin
+    for (int quarter = first_race_quarter(delay_ps); quarter <= RACE_QUARTERS_AFTER; quarter++) begin
       request = ahb_post(REG_PPS_STATUS, 0, 0);
       while (!request.accepted)
         @(negedge hclk);
@@ -2915,7 +2923,7 @@ module tarsier_tsi_tb;
     longint         edge_ps;
     int             counts [2];
     counts = '{0, 0};
-    for (int quarter = -RACE_QUARTERS_BEFORE; quarter <= RACE_QUARTERS_AFTER; quarter++) begin
+    for (int quarter = first_race_quarter(delay_ps); quarter <= RACE_QUARTERS_AFTER; quarter++) begin
       armed = time_make(48'(5000 + RACE_QUARTERS_BEFORE + quarter), 32'd250_000_000, $urandom);
       arm_load(armed);
       time_status_free = 1;
