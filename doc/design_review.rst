@@ -409,5 +409,5 @@ The rows give the faults that the review showed.
    * - V2
      - The first stage's settle time before the gate's latch closes is bounded only by the clock-gating check on the path through the enable cell, and in ``func25`` the rate select into the 25G first stage is a max delay that ignores latency, so its arrival could sit at a fixed phase on the ref25 edge.
      - low
-     - open. The select's arrival on the routed design is given in the run record.
-     - none yet
+     - open. On route-9's final database, timed as a same-clock path with its clock latencies, the select reaches the 25G first stage with 116.3 ps of setup slack at SS and 326.6 ps of hold slack at FF, so it does not sit on the edge there; no constraint holds it so.
+     - route-9's figures (``runs/route_9.rst``)

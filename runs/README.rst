@@ -287,6 +287,29 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 0 router, 0 deck
      - 33,706 with SRAMs (sign-off: 22,470 of cells and 11,236 of SRAMs)
      - ``route_7.rst``
+   * - route-8
+     - 503d980 (the three fixes, enables as plain logic)
+     - ``make final`` on a clean clone of 503d980, stopped in global route's
+       repair
+     - -126.6 (start of global route's repair)
+     - -8,272
+     - -25.9 after the tree's repair, with 14,671 hold buffers
+     - not reached
+     - not run
+     -
+     - ``route_9.rst``
+   * - route-9
+     - 0b1ec61 (the three fixes, enables as cells)
+     - ``make final`` on a clean clone of 0b1ec61; ``make signoff`` at
+       526fe6d (crossings and gatesim failed); ``signoff run --record`` at
+       00f9c28: SIGNOFF PASS
+     - +3.3
+     - 0
+     - +2.7 over every mode and corner
+     - 0
+     - 0 router, 0 deck
+     - 33,639 with SRAMs (sign-off: 22,403 of cells and 11,236 of SRAMs)
+     - ``route_9.rst``
 
 RTL freeze
 ----------
@@ -313,3 +336,6 @@ L3 stands as a reason for a later change.
 Route-4's slack report gave the next change: its valid output missed setup
 by 18.5 ps, because next valid also drives every advance copy and load
 enable, so fbfe6c5 gives the port's valid select a copy of its own.
+Three failing tests gave the fixes of 6045e22 to 0b1ec61 (design review F1
+to F3). Synthesis then gives 19,248.6 um2 after scan replacement, 52.55% of
+the frozen outline, which ``signoff/pending`` lists.
