@@ -291,6 +291,8 @@ Time counter
 The counter holds seconds (48 bits), nanoseconds (30 bits, 0 to 999,999,999)
 and a 32-bit fraction. Each core cycle adds the increment of the rate in use,
 and a pending step in the same sum, with one second carried or borrowed.
+The seconds field counts modulo 2^48, so a step back from second 0 reaches
+second 2^48 - 1.
 
 .. list-table:: Time events
    :header-rows: 1

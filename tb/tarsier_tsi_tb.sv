@@ -280,6 +280,7 @@ module tarsier_tsi_tb;
   bit          time_armed = 0;
   bit          time_loaded = 0;
   bit          time_ignored = 0;
+  bit          loaded_since_reset = 0;
   bit          time_status_free = 0;
   tval_t       armed_value = 0;
   longint      step_write_ps = -1_000_000;
@@ -1154,6 +1155,7 @@ module tarsier_tsi_tb;
     time_armed = 0;
     time_loaded = 0;
     time_ignored = 0;
+    loaded_since_reset = 0;
     armed_value = 0;
     time_shadow_known = 1;
     time_shadow = 0;
@@ -1629,6 +1631,7 @@ module tarsier_tsi_tb;
       model.clock.unlock(load_edge_ps, armed_value, half_period_tolerance());
       time_armed = 0;
       time_loaded = 1;
+      loaded_since_reset = 1;
     end
     #(20000);
     time_load_in = 1'b0;
@@ -2660,6 +2663,7 @@ module tarsier_tsi_tb;
     drain();
     for (int p = 0; p < PORTS; p++)
       write_reg(port_reg(p, PORT_OFFSET), 0);
+    steps_below_zero();
 
     // load near the end of a second, and one near the end of the seconds field
     armed = time_make(48'd5, 32'd999_999_300, $urandom);
@@ -3092,6 +3096,58 @@ module tarsier_tsi_tb;
       if (time_sec(value) != expected)
         fail($sformatf("TIME_SEC %012h after %0d steps back across a second from a load of %012h, expected %012h",
                        time_sec(value), i, time_sec(armed), expected));
+    end
+  endtask
+
+  // from second 0 after a core reset, one step back across the end of the seconds field and three forward
+  // across a second. The seconds registers still carry the segment flags of their reset values, which a load
+  // would recompute, so the task runs before the first load. A start just past second 1 is stepped back first.
+  task automatic steps_below_zero();
+    tval_t       value;
+    longint      first;
+    longint      last;
+    longint      now_ns;
+    logic [47:0] expected;
+
+    if (loaded_since_reset) begin
+      fail("testbench: a load came before the steps below zero, which need the counter as the core reset left it");
+      return;
+    end
+    read_time(value, first, last);
+    if (time_sec(value) == 1) begin
+      now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+      step_time(-(now_ns + 2000));
+      read_time(value, first, last);
+    end
+    if (time_sec(value) != 0) begin
+      fail($sformatf("testbench: the steps below zero start in second 0, and TIME_SEC is %012h", time_sec(value)));
+      return;
+    end
+
+    for (int i = -1; i <= 2; i++) begin
+      now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+      if (i < 0) begin
+        if (now_ns > 100_000)
+          step_time(-(now_ns - 5000));
+        now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+        step_time(-(now_ns + 2000));
+      end else begin
+        if (now_ns < 999_900_000)
+          step_time(999_995_000 - now_ns);
+        now_ns = longint'(time_ns(model.clock.at_cycle(core_cycle)));
+        step_time(1_000_002_000 - now_ns);
+      end
+
+      // TIME is read ahead of the frames so that a wrong second is reported before the stamp checks
+      // reach the error limit
+      read_time(value, first, last);
+      expected = i < 0 ? {48{1'b1}} : 48'(i);
+      if (time_sec(value) != expected)
+        fail($sformatf("TIME_SEC %012h after a step across a second from reset, expected %012h", time_sec(value),
+                       expected));
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, MIN_LENGTH, 1, PATTERN_FULL, 4));
+      drain();
     end
   endtask
 
