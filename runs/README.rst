@@ -310,6 +310,17 @@ FF, with its TNS. Cell area counts the SRAMs.
      - 0 router, 0 deck
      - 33,639 with SRAMs (sign-off: 22,403 of cells and 11,236 of SRAMs)
      - ``route_9.rst``
+   * - route-10
+     - 8942e4f (route-9's RTL, constraints and flow)
+     - ``make final`` on a clean clone of 8942e4f; ``make signoff`` at
+       7e19eec in the same clone (new ``time`` case): SIGNOFF PASS
+     - +3.3
+     - 0
+     - +2.7 over every mode and corner
+     - 0
+     - 0 router, 0 deck
+     - 33,639 with SRAMs (sign-off: 22,403 of cells and 11,236 of SRAMs)
+     - ``route_10.rst``
 
 RTL freeze
 ----------

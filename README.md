@@ -11,39 +11,38 @@ references complete it. The block is implemented flat on ASAP7 as the level
 `tarsier_tsi`, at 1171.875 MHz in the `func25` mode, with `func10` and
 `shift` as its other modes.
 
-**Sign-off: SIGNOFF PASS with 28 checks passed** (run route-9,
-`runs/route_9.rst`). Route-9 is `make final` on a clean clone of 0b1ec61,
+**Sign-off: SIGNOFF PASS with 28 checks passed** (run route-10,
+`runs/route_10.rst`). Route-10 is `make final` on a clean clone of 8942e4f,
 every stage from synthesis, then `make signoff SIGNOFF_FLAGS=--record` at
-526fe6d in the same clone and build folder, and `signoff run
-signoff/tarsier_tsi.toml --record` at 00f9c28 in a second clone on that
-build folder. No commit between 0b1ec61 and 00f9c28 changes the RTL, the
-constraints or the flow, so nothing was rebuilt. The run lays out the RTL
-with three fixes at the ports and in the clock switch (design review F1 to
-F3). Setup has +3.3 ps and hold +2.7 ps over every mode and corner; clocks,
-DRC and LVS pass. The sign-off of `make signoff` at 526fe6d failed two
-checks, both mended at 00f9c28 without touching the layout: a crossing entry
-that matched nothing once the switch's enables were cells, and a testbench
-sweep that placed a pin edge in the past from two of the gate-level bench's
-random starts. The own checks and views reported here are that command's.
-The specification's clock tree figures still miss (skew 85.8 ps, mean
-latency 489.1 ps, port registers +25.6 ps at SS), which the own check reports
-and `signoff/pending` lists, so `make signoff` exits with an error. The
-commits after 00f9c28 change records and documents only.
+7e19eec in the same clone and build folder. The commits between them change
+the testbench and the interface manual only, so nothing was rebuilt. The
+run repeats route-9 (`runs/route_9.rst`), which laid out the same RTL,
+constraints and flow, stage for stage, and signs off the testbench's new
+`time` case on the routed database. Setup has +3.3 ps and hold +2.7 ps over
+every mode and corner; clocks, DRC and LVS pass. The own checks and views
+reported here are from the same `make signoff`. The specification's clock
+tree figures still miss (skew 85.8 ps, mean latency 489.1 ps, port registers
++25.6 ps at SS), which the own check reports and `signoff/pending` lists, so
+`make signoff` exits with an error. The commits after 7e19eec change records
+and documents only.
 
 ![Routed layout of tarsier_tsi, cells coloured by unit](runs/layout.png)
 
-The picture shows the routed design of run route-9 (`make picture` on its
-final database), cells only: SRAMs in dark grey, ingress ports blue, frame
-buffers cyan, descriptor queues green, merges red, register file purple, time
+The picture shows the routed design of run route-10 (`make picture` on its
+final database, which gave the same file as route-9's), cells only: SRAMs
+in dark grey, ingress ports blue, frame buffers cyan, descriptor queues green, merges red, register file purple, time
 counter orange, and cells without a unit name (clock and repair buffers
 among them) light grey.
 
 ## Targets and results
 
-Figures come from run route-9 (`runs/route_9.rst`): the sign-off
-`signoff run --record` at 00f9c28 on the routed database after the ECO,
-which renewed `runs/signoff.csv`, and the own checks of `make signoff` at
-526fe6d on the same database. Route-7b's figure (old RTL) follows in brackets where it moved.
+Figures come from run route-10 (`runs/route_10.rst`): the sign-off and
+the own checks of `make signoff SIGNOFF_FLAGS=--record` at 7e19eec on the
+routed database after the ECO, which wrote `runs/signoff.csv` with route-9's
+figures unchanged. The flow's own figures quoted below (cells, hold buffers
+after the tree, the first stages' 248.6 and 253.2 ps) are the same in
+route-9 and route-10. Route-7b's figure (old RTL) follows in brackets where
+it moved.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -81,6 +80,11 @@ figures.
 
 Closed:
 
+- The reset value of the seconds registers' segment flags is tested:
+  bench `time` steps from second 0 below zero (to second 2^48 - 1) before
+  any time load, then forward across three seconds, checking TIME and the
+  stamps of a frame on every port at each second (`steps_below_zero`). A
+  wrong flag in that reset value fails the `time` run.
 - Three faults, each with a test that fails on the RTL of 30c1dbf and passes
   now (design review F1 to F3): `PPS_STATUS` and `TIME_STATUS` report the
   capture or load that the same read sees (bench `time`); a frame dropped
@@ -116,10 +120,10 @@ Open:
 - Starting utilization 52.55% of the frozen outline against 52 +- 0.5%
   (`signoff/pending`): the fixes add 39.3 um2 of cells and the outline stays
   as frozen.
-- The pass is not from one `make signoff` on a clean checkout: route-9's
-  stages were built by `make final` at 0b1ec61, its own checks and views by
-  `make signoff` at 526fe6d, and the passing sign-off ran at 00f9c28 on the
-  same build folder.
+- The pass is not from one `make signoff` at one commit from an empty
+  build folder: route-10's stages were built by `make final` at 8942e4f and
+  its sign-off, own checks and views by `make signoff` at 7e19eec, in the
+  same clone and build folder.
 - Detailed routing peaks at 47.5 GB (review L6) and needs swap beside the
   machine's 47 GB.
 - The netlist has 138,559 cells against the requirement's estimate of
@@ -175,12 +179,11 @@ Verilator, KLayout with its Python module (`$PYTHON_EXE`), and Python 3.
 | `make picture` | `runs/layout.png` from the final database |
 
 The flow uses 8 threads (`THREADS=N`), and detailed routing 14
-(`ROUTE_THREADS`, pinned so that runs repeat). Route-9 took 1 h 12 min to
-global route and 1 h 24 min of detailed routing at 14 threads to 0
-violations in 6 passes, with a router peak of 47,458 MB, 48.5 GB resident
-and up to 13.2 GB of swap while a CI run shared the machine, so the machine
-needs swap beside its 47 GB (review L6); the ECO and the final stage took
-15 min, and the sign-off beside the own checks and the views 47 min (`make signoff` at 526fe6d) and 41 min (`signoff run --record` at 00f9c28).
-`make ci` took 25 min (1,525 s) on a clean clone of 526fe6d while route-9's
-detailed routing ran beside it, over its 20-minute aim.
+(`ROUTE_THREADS`, pinned so that runs repeat). Route-10 took 2 h 53 min
+for `make final` from an empty build folder, with 1 h 31 min of detailed
+routing at 14 threads to 0 violations in 6 passes and a router peak of
+47,510 MB, so the machine needs swap beside its 47 GB (review L6); route-9
+gave the same stages in about the same time. `make signoff` took 63 min.
+`make ci` took 36 min (2,171 s) on a clean clone of 7e19eec while route-10's
+last stage and sign-off ran beside it, over its 20-minute aim.
 `build/` is created by the first run and holds every result.
