@@ -185,5 +185,6 @@ routing at 14 threads to 0 violations in 6 passes and a router peak of
 47,510 MB, so the machine needs swap beside its 47 GB (review L6); route-9
 gave the same stages in about the same time. `make signoff` took 63 min.
 `make ci` took 36 min (2,171 s) on a clean clone of 7e19eec while route-10's
-last stage and sign-off ran beside it, over its 20-minute aim.
+last stage and sign-off ran beside it, and 31 min (1,884 s) on a clean clone
+of 30ceec0 alone on the machine, over its 20-minute aim.
 `build/` is created by the first run and holds every result.
